@@ -1,0 +1,678 @@
+Interface and behaviour
+=======================
+
+This document specifies what is seen at the ports and registers of ``sfb_top``
+and of its partition ``sfb_part``. The reference model and the testbench are
+written from it. Cycle numbers count rising edges of ``clk`` unless stated.
+``L`` is the number of hash levels (the RTL parameter ``LEVELS``).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``ev_valid``
+     - in
+     - 4
+     - clk
+     - an event is presented for group g
+   * - ``ev_dequeue``
+     - in
+     - 4
+     - clk
+     - 0 enqueue, 1 dequeue
+   * - ``ev_ecn``
+     - in
+     - 4
+     - clk
+     - the packet is ECN-capable
+   * - ``ev_generation``
+     - in
+     - 4
+     - clk
+     - on a dequeue, the generation that the packet's enqueue verdict carried
+   * - ``ev_signature``
+     - in
+     - 256
+     - clk
+     - flow signature of group g in bits 64g+63 to 64g
+   * - ``vd_valid``
+     - out
+     - 4
+     - clk
+     - a verdict is presented for group g
+   * - ``vd_mark``
+     - out
+     - 4
+     - clk
+     - mark the packet (ECN)
+   * - ``vd_drop``
+     - out
+     - 4
+     - clk
+     - drop the packet
+   * - ``vd_generation``
+     - out
+     - 4
+     - clk
+     - generation in which the event was hashed
+   * - ``vd_ready``
+     - out
+     - 1
+     - clk
+     - events are accepted
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - hclk
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - the bus is ready (HREADY)
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - the slave is ready (HREADYOUT)
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - 1 for ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 18
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     -
+     - scan chain outputs
+
+Scan chains 0 to 15 are the partition chains (chain 4g+k is chain k of
+partition g), chain 16 is the top's core-domain chain and chain 17 its fabric
+chain. In the RTL ``scan_out`` is driven low and ``scan_in`` is unused, because
+the chains are stitched after synthesis.
+
+Event and verdict timing
+------------------------
+
+An event is presented for group g in cycle c when ``ev_valid[g]`` is high. If
+``vd_ready`` is high in cycle c, the event is accepted, and its verdict is
+presented in cycle c+12 with ``vd_valid[g]`` high. Otherwise it is ignored and
+gets no verdict. ``vd_valid[g]`` is high in exactly the cycles that carry a
+verdict. Each group takes one event per cycle, so the block takes four events
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``vd_mark``
+     - ``vd_drop``
+   * - dequeue
+     - 0
+     - 0
+   * - enqueue, pass
+     - 0
+     - 0
+   * - enqueue, probabilistic verdict, ECN-capable
+     - 1
+     - 0
+   * - enqueue, probabilistic verdict, not ECN-capable
+     - 0
+     - 1
+   * - enqueue, penalty drop
+     - 0
+     - 1
+
+``vd_generation`` is the partition's generation when the event was hashed (the
+P2 stage below), for dequeues as well as enqueues.
+
+Bins
+----
+
+Each partition holds two bin sets, 0 and 1, and each set has L levels of 256
+bins. A bin is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - p
+     - drop probability, 0xFFFF is saturated
+   * - 26:16
+     - q
+     - occupancy, saturating at 2047
+   * - 30:27
+     - f
+     - freeze stamp, the time base when p was last raised
+   * - 31
+     - e
+     - epoch
+
+Bin b of a level is in word b[7:1] of that level's SRAM, in bits 31:0 when
+b[0] is 0 and in bits 63:32 when b[0] is 1. A bin whose e differs from its
+set's epoch register reads as zero in every field. Every write writes the whole
+word, with both bins carrying the set's epoch.
+
+Hash
+----
+
+The bin index of level l in set s is a Toeplitz hash of the 64-bit signature
+``sig`` with the 71-bit key ``K[s][l]``. Bit i of the index (i = 0 to 7) is the
+exclusive OR over j = 0 to 63 of ``sig[j] & K[s][l][i+j]``.
+
+Keys come from a 71-bit key generator state ``G``. The step function ``S`` is 64
+steps of the linear recurrence a(n+71) = a(n+6) xor a(n), with bit 0 the oldest
+term:
+
+* ``S(G)[i] = G[i+64]`` for i = 0 to 6;
+* ``S(G)[7+k] = G[k+6] ^ G[k]`` for k = 0 to 63.
+
+``K0`` is 71'h5A_C3E1_9B27_40D6_8F15. After a reset, ``K[0][l] = S^(l+1)(K0)``,
+``K[1][l] = S^(L+l+1)(K0)`` and ``G = S^(2L)(K0)``. At a swap the retired set
+r takes ``K[r][l] = S^(l+1)(G)`` and ``G`` becomes ``S^L(G)``. A write of v to
+KEY_SEED sets ``G = K0 ^ {v[6:0], v, v, v, v}``. It changes no key until the
+next swap.
+
+Bin update
+----------
+
+Every operation reads the addressed bin of each level of each set that it
+touches, updates it and writes the word back.
+
+Enqueue:
+
+* ``q' = min(q + 1, 2047)``;
+* if ``q' > THRESHOLD`` and ``(now - f) mod 16 >= FREEZE_TICKS``, then
+  ``p' = min(p + P_INCREMENT, 0xFFFF)`` and ``f' = now``; otherwise p and f are
+  unchanged.
+
+Dequeue:
+
+* ``q' = max(q - 1, 0)``;
+* if q was 1, ``p' = max(p - P_DECREMENT, 0)``; otherwise p is unchanged;
+* f is unchanged.
+
+``now`` is the partition's 4-bit time base when the event was hashed. Because
+the stamp wraps, a bin left alone for a multiple of 16 ticks can see its next
+raise delayed by up to ``FREEZE_TICKS`` ticks.
+
+An enqueue touches both sets. A dequeue whose ``ev_generation`` equals the
+partition's generation touches both sets. A dequeue whose ``ev_generation``
+differs touches the active set only, because the packet was counted under keys
+that the standby set no longer has.
+
+Verdict
+-------
+
+For an enqueue, ``pmin`` is the minimum over the L levels of the updated p of
+the active set.
+
+* If ``pmin`` is 0xFFFF, the event goes to the penalty box. If the bucket
+  holds a token, the event passes and takes one token. Otherwise it is dropped
+  (a penalty drop).
+* Otherwise, if ``draw < pmin``, the verdict is probabilistic: mark if the
+  event is ECN-capable, else drop (a probabilistic drop).
+* Otherwise the event passes.
+
+The draw generator is a 32-bit Galois register ``D``. Each step is
+``D = (D >> 1) ^ (D[0] ? 32'h8020_0003 : 0)``. The draw is ``D[15:0]``. A write
+of v to DRAW_SEED loads ``D = {v, ~v}``, and a reset loads it as for v = 16'hACE1.
+
+The token bucket holds ``tokens``, at most BUCKET_DEPTH. A counter adds one
+token in every (BUCKET_INTERVAL + 1)th cycle. In each cycle
+``tokens = min(tokens - take + add, BUCKET_DEPTH)``, where ``take`` is 1 when a
+penalty-box event takes a token in that cycle. A reset sets ``tokens`` to the
+reset value of BUCKET_DEPTH (16) and the counter to zero.
+
+The time base ``now`` is a 4-bit counter that advances in every
+(TICK_CYCLES + 1)th cycle. A reset clears it and its cycle counter.
+
+The draw register, the bucket and the time base step only in cycles in which
+the partition is ready (see below), so their state when events are first
+accepted is their reset state.
+
+Rehash
+------
+
+The generation is the parity of the partition's swap count. The active set
+starts as set 0. At a swap the standby set becomes active, and the old active
+set is retired: it becomes the standby set, takes new keys, and its epoch
+register flips, so all its bins read as zero. The generation flips.
+
+A scrub then walks the retired set's 128 words in cycles in which P1 holds no
+accepted event, reading each word of every level of that set and writing it
+back in the current epoch. A swap requested while a scrub is walking waits
+until the walk is complete. Further requests while one is waiting are merged
+into it.
+
+Events that were hashed before a swap are completed with the tags they were
+hashed with: their verdict uses the set that was active when they were hashed,
+and their generation is the old one. Their writes to the retired set are
+cancelled, so that the retired set holds only operations hashed after the swap.
+
+The rehash interval must exceed the longest time that a packet can stay in the
+queue manager, so that at most one swap falls within any packet's stay, and it
+must exceed the scrub time. At 595 Mpps a group has at least one free cycle in
+120, so a scrub ends within 15,360 cycles.
+
+Partition pipeline
+------------------
+
+An event presented at the partition ports in cycle t is held in stage Pk in
+cycle t+k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Action
+   * - P1
+     - t+1
+     - event registered, if accepted in cycle t
+   * - P2
+     - t+2
+     - indexes, set and epoch tags, generation and ``now`` registered; a scrub
+       operation enters here when P1 is empty
+   * - P3
+     - t+3
+     - SRAM read address registered
+   * - P4
+     - t+4
+     - SRAM read (the SRAM latches the address at the start of t+4)
+   * - P5
+     - t+5
+     - read word registered, stale bins zeroed
+   * - P6
+     - t+6
+     - updated word registered, drives the SRAM write port
+   * - P7
+     - t+7
+     - two partial minimums of the active set's updated p registered
+   * - P8
+     - t+8
+     - verdict registered and presented
+
+The tags and ``now`` are taken from the control registers in cycle t+1. The
+update of P6 uses THRESHOLD, P_INCREMENT, P_DECREMENT and FREEZE_TICKS as they
+are in cycle t+5. The decision uses ``D`` and ``tokens`` as they are in cycle
+t+7. The write of the word lands at the end of cycle t+6.
+
+Consecutive operations on one word
+----------------------------------
+
+Operations in back-to-back cycles may address the same word, the same bin or
+the other bin of one word, in any pattern, including a scrub. Each operation
+sees every earlier operation's update of the word, exactly as if they were
+applied one after the other in the order in which they were hashed. This holds
+for the bin that an operation addresses and for the other bin of its word.
+
+Reset and ready
+---------------
+
+The partition's ``rst_n`` is synchronous and active low. While it is low every
+register is cleared. After it rises, every word of every SRAM is written with
+zero, with the epoch registers at zero, and then ``vd_ready`` rises. Events
+presented while ``vd_ready`` is low are ignored.
+
+At the top, ``rst_n`` is asynchronous. Its fall resets the core domain at the
+next rising edge of ``clk``. Events in flight are discarded and get no verdict,
+and ``vd_ready`` falls. After ``rst_n`` rises, ``vd_ready`` rises once every
+partition has cleared its SRAMs, a little over 128 cycles later. The core
+domain's registers and statistics hold their reset values. The fabric domain is
+unaffected, except that transfers get ERROR while it sees the core in reset.
+
+``hresetn`` resets the fabric domain only. The core domain keeps its registers
+and event traffic goes on.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 20 ns, which is 24 ``clk`` periods
+and 10 ``hclk`` periods. This covers each side's two-flop synchronizer of the
+other side's reset and request, and the handshake's return to idle. Both
+resets may be asserted together, in any order and at any time.
+
+Register access
+---------------
+
+The AHB-Lite slave takes 32-bit single transfers (HSIZE 2). A transfer of any
+other size gets a two-cycle ERROR response and has no effect. So does any
+transfer while the fabric side sees the core domain in reset. HREADYOUT is low
+while a transfer is pending. An address phase is sampled when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high, so NONSEQ and SEQ both start a
+transfer, and ``ahb_haddr[1:0]`` is ignored. HRDATA is zero except in the cycle
+that completes a read. A transfer to an address that
+holds no register reads as zero, ignores a write and gets OKAY.
+
+While ``hresetn`` is low, HREADYOUT is high and HRESP is OKAY. An address phase
+sampled on the first or second rising edge of ``hclk`` after ``hresetn``
+rises is ignored: it gets OKAY, a read returns zero and a write has no effect.
+Later transfers are performed.
+
+After ``rst_n`` rises, the fabric side sees the core leave reset two ``clk``
+periods plus two to three ``hclk`` periods later (at most 8 ns). An address
+phase in that window gets either ERROR with no effect or OKAY with its effect.
+Earlier ones get ERROR, later ones OKAY. A transfer that is pending when
+``rst_n`` falls ends with OKAY, if the core performed it first, or with ERROR.
+If ``hresetn`` falls while a transfer is pending, that transfer may or may not
+be performed.
+
+A register write lands in the core domain in one ``clk`` cycle between the
+address phase and the rising edge at which HREADYOUT returns high. Which cycle
+is not specified. A read returns the register's value in one such cycle.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x5FB1_0000 + L
+     - identification and level count
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - bit 0: rehash timer enable
+   * - 0x008
+     - REHASH_CYCLES
+     - RW
+     - 0x0001_0000
+     - cycles between swap requests
+   * - 0x00C
+     - STATUS
+     - RO
+     -
+     - bit 0: ``vd_ready``; bits 7:4: partition g's swap pending or scrub
+       walking (bit 4+g)
+   * - 0x100 + 0x20g + 4k
+     - STAT[g][k]
+     - RW
+     - 0
+     - statistics counter k of group g; a write clears it
+
+The rehash timer counts ``clk`` cycles while CONTROL bit 0 is set and
+``vd_ready`` is high. When the count reaches REHASH_CYCLES - 1 it requests a
+swap in every partition and starts again from zero, so REHASH_CYCLES = 1
+requests one in every cycle and 0 one in every 2^32 cycles. Clearing the enable
+clears the count. CONTROL bits 31:1 and the STATUS bits not listed read as
+zero.
+
+Statistics counters are 32 bits and wrap. Each counts the verdicts presented
+at the ports, in the cycle of the verdict. A write that lands in the same cycle
+as a count clears the counter, and that count is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Counts
+   * - 0
+     - enqueue verdicts
+   * - 1
+     - dequeue verdicts
+   * - 2
+     - enqueue verdicts that pass
+   * - 3
+     - marks
+   * - 4
+     - probabilistic drops
+   * - 5
+     - penalty drops
+   * - 6
+     - dequeues that found a bin of the active set at zero occupancy
+   * - 7
+     - swaps
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Partition g's registers are at 0x1000 + 0x400g + 4r, for register r from 0 to
+255. They are 16 bits wide, in bits 15:0, and bits 31:16 read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - THRESHOLD
+     - RW
+     - 16
+     - bits 10:0, occupancy above which p rises
+   * - 0x01
+     - P_INCREMENT
+     - RW
+     - 0x0400
+     - step of p on a raise
+   * - 0x02
+     - P_DECREMENT
+     - RW
+     - 0x0080
+     - step of p on a fall
+   * - 0x03
+     - FREEZE_TICKS
+     - RW
+     - 2
+     - bits 3:0, ticks between raises of one bin
+   * - 0x04
+     - TICK_CYCLES
+     - RW
+     - 0x00FF
+     - the time base advances every TICK_CYCLES + 1 cycles
+   * - 0x05
+     - BUCKET_INTERVAL
+     - RW
+     - 0x003F
+     - a token is added every BUCKET_INTERVAL + 1 cycles
+   * - 0x06
+     - BUCKET_DEPTH
+     - RW
+     - 16
+     - most tokens held
+   * - 0x07
+     - DRAW_SEED
+     - RW
+     - 0xACE1
+     - a write reloads the draw register; reads the last value written
+   * - 0x08
+     - KEY_SEED
+     - RW
+     - 0
+     - a write reloads the key generator; reads the last value written
+   * - 0x10
+     - STATUS
+     - RO
+     -
+     - bit 0 ready, bit 1 generation, bit 2 active set, bit 3 swap pending,
+       bit 4 scrub walking, bits 11:8 ``now``
+   * - 0x11
+     - TOKENS
+     - RO
+     -
+     - tokens in the bucket
+
+THRESHOLD keeps 11 bits and FREEZE_TICKS 4 bits, and their other bits read as
+zero. The time base and bucket counters restart when their count reaches or
+passes the limit, so lowering TICK_CYCLES or BUCKET_INTERVAL takes effect at
+once. The scrub-walking flag is high from the cycle after a swap until the
+cycle in which the 128th scrub operation enters P2. Other addresses read as
+zero and ignore writes.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``ev_valid``, ``ev_dequeue``, ``ev_ecn``, ``ev_generation``
+     - in
+     - 1 each
+     - event, as at the top for one group
+   * - ``ev_signature``
+     - in
+     - 64
+     - flow signature
+   * - ``vd_valid``, ``vd_mark``, ``vd_drop``, ``vd_generation``
+     - out
+     - 1 each
+     - verdict, eight cycles after its event
+   * - ``vd_ready``
+     - out
+     - 1
+     - events are accepted
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1 each
+     - configuration access
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register number r
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - read data
+   * - ``st_enqueue``, ``st_dequeue``, ``st_pass``, ``st_mark``,
+       ``st_drop_prob``, ``st_drop_penalty``, ``st_underflow``
+     - out
+     - 1 each
+     - statistics strobes, in the cycle of the verdict
+   * - ``st_swap``
+     - out
+     - 1
+     - a swap took effect at the end of the previous cycle
+   * - ``rehash_request``
+     - in
+     - 1
+     - swap request, sampled in every cycle
+   * - ``rehash_busy``
+     - out
+     - 1
+     - a swap is pending or a scrub is walking
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+
+A configuration access is presented in cycle c with ``cfg_valid`` high. A
+write takes effect at the end of cycle c+1. A write to DRAW_SEED or KEY_SEED
+loads its generator at that edge in place of that cycle's step, also while the
+partition is not ready. A KEY_SEED write at the edge of a swap loads ``G`` with
+the seed, and the retired set's new keys come from the old ``G``. A read
+returns the register's value in cycle c+1. A read drives the register's value
+on ``cfg_rdata`` in cycle c+2, and ``cfg_rdata`` holds it until the next
+read's data.
+
+A ``rehash_request`` sampled high in cycle c makes a swap pending from cycle
+c+1. A swap takes effect at the end of the first cycle k, from c+1 on, in which
+a swap is pending and no scrub is walking. Events hashed in cycle k or earlier
+(P1 in cycle k) carry the old tags, and later ones the new.
+
+The partition registers ``rst_n`` once before use, so every effect of a reset
+comes one cycle later than the port. If ``rst_n`` is first sampled high in cycle
+c, the SRAM clear runs and ``vd_ready`` is high from cycle c+134. The partition
+stays ready until ``rst_n`` falls. A swap takes effect only while the partition is
+ready. A request that arrives during the clear stays pending until then.

@@ -1,0 +1,183 @@
+Pohutukawa-SFB implementation plan
+==================================
+
+Pohutukawa-SFB is the stochastic fair BLUE flow dropper of one 1.6 Tb/s egress
+slice of a traffic manager. Each clock cycle it takes one bin event from the
+queue manager for each of four 400GbE port groups and returns a pass, mark or
+drop verdict for each, exactly 12 cycles later. It runs at 1.2 GHz in ASAP7,
+which gives 4.8 G events/s for the block. It is built as one top level,
+``sfb_top``, and four instances of one hardened partition, ``sfb_part``, one
+for each port group. The ports, registers and behaviour are specified in
+*Interface and behaviour*.
+
+Function
+--------
+
+A partition keeps two sets of bins, each of L levels of 256 bins (L = 4). Each
+event is hashed into one bin of every level of both sets by a Toeplitz hash of
+its 64-bit flow signature. An enqueue raises the occupancy of its bins, and
+above a threshold, outside a freeze time, raises their drop probability. A
+dequeue lowers the occupancy, and the one that empties a bin lowers its
+probability. The verdict compares the minimum probability of the active set
+with a pseudo-random draw. A flow whose minimum has saturated is held to the
+rate of a token bucket (the penalty box).
+
+Each set lives in L SRAMs of 128 words of 64 bits (``fakeregfile_128x64``), two
+bins to a word, so a partition holds 2L = 8 SRAMs and the die holds 32. A
+rehash timer at the top periodically swaps the sets. The retired set gets new
+keys and a new epoch, which makes all its bins read as zero, and a scrub then
+rewrites its words in idle cycles.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Place
+   * - T1
+     - event port register
+     - south band
+   * - T2
+     - outbound spine station
+     - spine, beside the partition pins
+   * - P1
+     - event input
+     - beside the partition pins
+   * - P2
+     - 2L bin indexes, tags, scrub insertion
+     - central band
+   * - P3
+     - SRAM read address
+     - beside each SRAM
+   * - P4
+     - SRAM read (address latched by the macro)
+     - SRAM
+   * - P5
+     - read word, stale bins zeroed
+     - beside each SRAM
+   * - P6
+     - updated word, drives the SRAM write port
+     - beside each SRAM
+   * - P7
+     - two partial minimums of the active set
+     - between the levels of each row
+   * - P8
+     - verdict
+     - beside the partition pins
+   * - T3
+     - inbound spine station
+     - spine
+   * - T4
+     - verdict port register
+     - south band
+
+That makes 12 registers from ``ev_*`` to ``vd_*``. The queue manager's
+packet-head delay line fixes this latency, so no stage is added or removed
+during closure.
+
+The read-modify-write loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write of operation n lands at the end of its P6 cycle, so operations n+1
+and n+2 read a stale word and n+3 reads on the edge of the write, which the
+SRAM does not define. P5, P6 and two history registers therefore hold whole
+64-bit words with their word addresses, and the next P6 is taken from a
+priority multiplexer of P6, the two history registers and the read word. The
+word and epoch equalities that select it are registered one stage earlier, so
+the one-cycle loop holds only the multiplexer, the saturating 16-bit and 11-bit
+arithmetic on the addressed half and the final select.
+
+The SRAM's read data is registered before use because its clock-to-output is
+218 ps in its typical-only view (240 ps with the 10% derate, an estimate), a
+quarter of the cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 833 ps (10 ns in scan shift)
+     - events, partitions, statistics, register block
+   * - ``hclk``
+     - 2 ns (10 ns in scan shift)
+     - AHB-Lite slave
+
+The two clocks are asynchronous. Register accesses cross between them by a
+four-phase request and acknowledge handshake, each level through a two-flop
+synchronizer, with the held address, write data and read data in registers
+without reset. Each domain's reset state is synchronized into the other.
+
+Both resets are asynchronous at the pins and released through a two-flop
+synchronizer in their own domain. Every other register has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset must last until the fabric side has seen it and dropped any
+pending request, and until the core's own request synchronizer has flushed
+that request. That is one ``clk`` period to assert, three ``hclk`` periods for
+the fabric to see it, one ``hclk`` period to drop the request, and three
+``clk`` periods for the core to see the request low, 11.3 ns in all. A fabric
+reset must last until the core has seen the request low and dropped its
+acknowledge, one ``hclk`` period, three ``clk`` periods and one more ``clk``
+period, 5.3 ns, and the fabric's acknowledge synchronizer, which samples during
+reset, then needs three ``hclk`` periods, 11.3 ns in all. Both resets are
+specified at 20 ns, 24 ``clk`` periods, which also covers the two-stage reset
+path from the core synchronizer to the partitions.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The queue manager and scheduler balance against an insertion delay of at most
+595 ps from the ``clk`` port to any flop or SRAM clock pin. It is split as 300
+ps from the port, at the middle of the south edge, up a balanced M7 trunk in
+the spine to the clock pin of each partition, and 250 ps inside a partition,
+which leaves 45 ps of margin. The top's own registers are balanced to the
+partitions' register arrival, so the spine stations and the partition port
+registers see little skew. The SRAM clock pins are clocked early by about the
+SRAM's 50 ps hold time, because their address and write inputs come straight
+from registers with most of a cycle to spare.
+
+Power
+-----
+
+Each partition has M1 and M2 follow-pin rails and vertical M5 straps over its
+whole area, including the SRAMs, whose M4 supply stripes the straps cross. The
+M5 straps are the partition's supply pins and are symmetric about its vertical
+centre line, so the mirrored copies land on the top's grid. The top adds M5
+straps in the spine and bands, M6 and M7 straps, and an M8 and M9 mesh over the
+die, joined to every partition strap by via stacks.
+
+The static IR budget of 3% per rail is shared out as 2.5% at the top and 0.5%
+inside a partition, since the drops add. Each SRAM counts 2.5 mW in all, an
+estimate. The kit's SRAM view carries placeholder clock-pin energy of its own,
+so power analysis reads a copy of that view without its internal-power groups,
+made at run time by a committed script, with timing unchanged.
+
+A partition draws about 20 mW in its SRAMs and about 7 mW in its logic, some
+27 mW over 8,800 um2, which is 3.1 W/mm2. On this kit's M9, bumps 50 um apart
+for each rail with feed points along the straps under a 16 um pad gave 1.3% of
+drop at 1.6 W/mm2. Drop scales with power density and with the square of the
+pitch, so at 3.1 W/mm2 and a pitch of 35 um the top drop is about
+1.3% x 3.1/1.6 x (35/50)^2 = 1.2%, which is inside the 2.5% share. One feed
+point per bump roughly doubles that, so each bump site is fed at several points
+along its straps. M8 and M9 straps are 1.6 um wide and M7 straps 0.544 um.
+A partition fed over all its M5 straps drops about 0.2%, inside its 0.5% share.
+
+Test
+----
+
+Scan is mux-D with the kit's SDFH flops, whose QN output inverts each chain.
+Chains stay within one clock domain and none ends on a synchronizer's first
+stage. Each partition has four chains, and the top has one core chain and one
+fabric chain. In ``shift`` both clock ports carry 100 MHz with ``scan_en``
+high. Clock gates are ICG cells with their test enable tied to ``scan_en``.

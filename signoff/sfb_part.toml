@@ -1,0 +1,55 @@
+include = "signoff/sfb_part.limits.toml"
+design = "designs/sfb_part.json"
+
+[files]
+synth = "build/sfb_part/synth.v"
+odb = "build/sfb_part/final.odb"
+gds = "build/sfb_part/final.gds"
+
+# the kit's model has other ports; the project's own returns X on a read that meets a write
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sfb_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sfb_part/shift.sdc"]
+
+# port budgets: the top's T2 and T3 stations sit beside the partition pins
+[[timing.port]]
+name = ["ev_*", "vd_*", "st_*", "rehash_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,31 @@
+include = "signoff/sfb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sfb_top/synth.v"
+odb = "build/sfb_top/final.odb"
+gds = "build/sfb_top/final.gds"
+
+[[macro]]
+name = "sfb_part"
+lef = "build/sfb_part/views/sfb_part.lef"
+gds = "build/sfb_part/final.gds"
+lib = { slow = "build/sfb_part/views/sfb_part_slow.lib", typical = "build/sfb_part/views/sfb_part_typical.lib", fast = "build/sfb_part/views/sfb_part_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sfb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sfb_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
