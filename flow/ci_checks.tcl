@@ -1,0 +1,20 @@
+source flow/lib/flow.tcl
+source flow/$::env(BLOCK)/setup.tcl
+read_libraries
+read_db $build_dir/$::env(STAGE).odb
+
+# Both modes must name only what exists. Only func is checked for unconstrained endpoints:
+# OpenSTA passes no clock through a clock gate whose SE is held at 1, so shift leaves the gated
+# flops untimed here.
+read_constraints flow/$::env(BLOCK)/shift.sdc
+read_constraints flow/$::env(BLOCK)/func.sdc
+
+# a case from tests/cases damages the design here to show that a check fails
+if {[info exists ::env(CI_CASE)]} {
+  source $::env(CI_CASE)
+}
+
+check_unconstrained_endpoints
+check_macro_placement
+check_supply_pins 0
+puts "ci: $design passed at $::env(STAGE)"

@@ -1,0 +1,1 @@
+read_constraints tests/cases/ci_unmatched_constraint.sdc
