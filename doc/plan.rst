@@ -13,7 +13,7 @@ for each port group. The ports, registers and behaviour are specified in
 Function
 --------
 
-A partition keeps two sets of bins, each of L levels of 256 bins (L = 4). Each
+A partition keeps two sets of bins, each of L levels of 256 bins. Each
 event is hashed into one bin of every level of both sets by a Toeplitz hash of
 its 64-bit flow signature. An enqueue raises the occupancy of its bins, and
 above a threshold, outside a freeze time, raises their drop probability. A
@@ -23,7 +23,8 @@ with a pseudo-random draw. A flow whose minimum has saturated is held to the
 rate of a token bucket (the penalty box).
 
 Each set lives in L SRAMs of 128 words of 64 bits (``fakeregfile_128x64``), two
-bins to a word, so a partition holds 2L = 8 SRAMs and the die holds 32. A
+bins to a word, so a partition holds 2L SRAMs. With L = 3 (see Sizing) that is
+6 SRAMs a partition and 24 on the die. A
 rehash timer at the top periodically swaps the sets. The retired set gets new
 keys and a new epoch, which makes all its bins read as zero, and a scrub then
 rewrites its words in idle cycles.
@@ -94,6 +95,94 @@ The SRAM's read data is registered before use because its clock-to-output is
 218 ps in its typical-only view (240 ps with the 10% derate, an estimate), a
 quarter of the cycle.
 
+Sizing
+------
+
+The number of hash levels L was chosen at the first synthesis, to come nearest
+22,000 cells per partition within the accepted range of 3 to 6 (run
+*trial-synthesis* in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Cells
+     - Area (um2, SRAMs included)
+   * - 3
+     - 21,030
+     - 4,393
+   * - 4
+     - 27,185
+     - 5,757
+   * - 6
+     - 39,638
+     - 8,471
+
+L = 3 was chosen, so a partition holds 6 SRAMs and the die 24. The Toeplitz
+hash is about a third of the partition's cells, and it and the bin pipelines
+grow with L. Throughput does not depend on L.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle whose placed cells, taps and SRAMs fill 53% of
+its core. From the synthesized netlist (run *part-place*), the standard cells
+take 2,782 um2, or 3,060 um2 after the scan swap (a growth of 10%), the six
+SRAMs 1,685 um2 and about 2,900 taps 84 um2, 4,830 um2 in all. At 53% and the
+height to width ratio of the first estimate (105 to 84), snapped to 0.432 um
+(whole sites and M5 tracks) in x and 0.54 um in y, the core is 85.536 um by
+106.920 um and the outline 88.128 um by 109.080 um. The free area that 53%
+leaves takes later logic without moving the outline, pins or SRAMs.
+
+The SRAMs sit in two rows along the north and south edges, levels 0 and 1 in
+the north row and level 2 in the south row. Each level's set-1 SRAM (placed MY)
+and set-0 SRAM (R0) face one shared channel with their pin edges. The channel
+holds both pipelines' P3 to P6 registers, which end the SRAMs' 128 data pins
+each. At 40% density and a 1.08 um keep-out on each side it is 9.504 um wide.
+The hash unit and configuration registers sit in the central band, and the P8
+logic and all pins at the middle of the east edge, which faces the spine. Pins
+alternate between M4 and M2 on their tracks, with ``clk`` at the middle.
+
+Top
+~~~
+
+The die holds two columns of two partitions either side of a vertical spine.
+The west partitions (``u_part0`` south, ``u_part1`` north) are placed R0 and
+the east ones (``u_part2`` south, ``u_part3`` north) MY, so every partition's
+pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - spine
+     - 9.072
+     - the narrowest width of at least 4.32 um for which partition and spine
+       make a multiple of 10.8 um, so that the mirrored column's M5 straps
+       fall on the west column's strap grid; at most 12
+   * - channel between north and south partitions
+     - 3.24
+     - the least gap of at least 2.16 um that puts the north partitions on the
+       2.16 um grid where rows and M2, M4 and M5 tracks repeat; at most 12
+   * - south and north bands
+     - 5.4 each
+     - port registers T1 and T4 in the south, the AHB-Lite slave and register
+       block in the north
+   * - die
+     - 187.920 x 234.360
+     - 2 x 1.296 + 2 x 88.128 + 9.072 wide, 2 x 1.08 + 2 x 5.4 + 2 x 109.080
+       + 3.24 high
+
+The die area is 44,041 um2. The queue manager ports are on the south edge, in
+group order from west to east, with ``clk`` at the middle. The AHB-Lite ports
+and ``hclk`` are on the north edge. Top signals route on M1 to M7 and cross
+the partitions on M6 and M7.
+
 Clocks and resets
 -----------------
 
@@ -163,14 +252,15 @@ estimate. The kit's SRAM view carries placeholder clock-pin energy of its own,
 so power analysis reads a copy of that view without its internal-power groups,
 made at run time by a committed script, with timing unchanged.
 
-A partition draws about 20 mW in its SRAMs and about 7 mW in its logic, some
-27 mW over 8,800 um2, which is 3.1 W/mm2. On this kit's M9, bumps 50 um apart
-for each rail with feed points along the straps under a 16 um pad gave 1.3% of
-drop at 1.6 W/mm2. Drop scales with power density and with the square of the
-pitch, so at 3.1 W/mm2 and a pitch of 35 um the top drop is about
-1.3% x 3.1/1.6 x (35/50)^2 = 1.2%, which is inside the 2.5% share. One feed
-point per bump roughly doubles that, so each bump site is fed at several points
-along its straps. M8 and M9 straps are 1.6 um wide and M7 straps 0.544 um.
+A partition draws about 15 mW in its six SRAMs and, as an estimate before
+power analysis, about 6 mW in its logic, some 21 mW over 9,613 um2, which is
+2.2 W/mm2. On this kit's M9, bumps 50 um apart for each rail with feed points
+along the straps under a 16 um pad gave 1.3% of drop at 1.6 W/mm2. Drop scales
+with power density and with the square of the pitch, so at 2.2 W/mm2 and a
+pitch of 34.56 um the top drop is about 1.3% x 2.2/1.6 x (34.56/50)^2 = 0.85%,
+inside the 2.5% share. One feed point per bump roughly doubles that, so each
+12 um bump site feeds the M9 strap under it at four points. M8 and M9 straps
+are 1.6 um wide at an 8.64 um pitch, and M7 straps 0.544 um at 10.8 um.
 A partition fed over all its M5 straps drops about 0.2%, inside its 0.5% share.
 
 Test

@@ -150,7 +150,7 @@ proc place_pin_column {bterms y direction} {
     set layer [expr {int($y / $pin_step) % 2 ? "M2" : "M4"}]
     set width [expr {$layer eq "M2" ? 0.018 : 0.024}]
     place_pin -pin_name [$bterm getName] -layer $layer -location [list $pin_x [nearest_track $layer $y]] \
-      -pin_size [list $pin_depth $width]
+      -pin_size [list $pin_depth $width] -force_to_die_boundary
     set y [expr {$y + $direction * $pin_step}]
   }
   return $y
