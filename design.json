@@ -24,25 +24,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sfb_tb",
-    "files": ["model/sfb_model_pkg.sv", "tb/sfb_tb.sv"],
+    "files": [
+      "model/sfb_model_pkg.sv",
+      "tb/sfb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_word",
+      "+test=standing",
+      "+test=reset_sweep",
+      "+test=limits",
+      "+test=config",
+      "+test=ahb",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_traffic +seed=2",
+      "+test=config +seed=3",
+      "+test=same_word +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sfb_model_pkg.sv",
-  "macros": ["sfb_part", "fakeregfile_128x64"],
+  "macros": [
+    "sfb_part",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sfb_top/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sfb_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sfb_tb",
     "files": [
@@ -35,16 +43,41 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_word",
+      "+test=standing",
+      "+test=reset_sweep",
+      "+test=limits",
+      "+test=config",
+      "+test=ahb",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_traffic +seed=2",
+      "+test=config +seed=3",
+      "+test=same_word +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sfb_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sfb_part/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sfb_part/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

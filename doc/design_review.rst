@@ -38,7 +38,7 @@ test or run that covers the finding.
        queue manager returns it with the dequeue, and a dequeue of the previous
        generation updates the active set only. The rehash interval must exceed
        the longest stay of a packet.
-     - Bench run ``test=standing_flow``: a standing unresponsive flow across
+     - Bench run ``test=standing``: a standing unresponsive flow across
        at least two swaps, checked against the model, with the underflow count
        zero.
    * - R3
@@ -53,7 +53,7 @@ test or run that covers the finding.
        answers ERROR while it sees the core in reset, and each reset's minimum
        length covers the other side's synchronizer and the handshake's return
        to idle.
-     - Bench run ``test=reset_transfer``: each domain reset alone in each
+     - Bench run ``test=reset_sweep``: each domain reset alone in each
        cycle of a read and of a write, then known registers read back with data
        and response checked.
    * - R4
@@ -64,7 +64,7 @@ test or run that covers the finding.
      - The held address, write data and read data registers have no reset.
        They change only when a new request starts, which waits for the
        acknowledge to be low.
-     - Bench run ``test=reset_transfer`` with writes, reading back every
+     - Bench run ``test=reset_sweep`` with writes, reading back every
        register afterwards.
    * - R5
      - The sign-off power adds 2.5 mW to each SRAM on top of the 1.345 pJ per

@@ -191,7 +191,8 @@ per cycle.
      - 1
 
 ``vd_generation`` is the partition's generation when the event was hashed (the
-P2 stage below), for dequeues as well as enqueues.
+P2 stage below), for dequeues as well as enqueues. ``vd_mark``, ``vd_drop`` and ``vd_generation``
+are not defined while ``vd_valid`` is low.
 
 Bins
 ----
@@ -391,6 +392,12 @@ and ``vd_ready`` falls. After ``rst_n`` rises, ``vd_ready`` rises once every
 partition has cleared its SRAMs, a little over 128 cycles later. The core
 domain's registers and statistics hold their reset values. The fabric domain is
 unaffected, except that transfers get ERROR while it sees the core in reset.
+
+The partitions see events two cycles after the top ports, and their
+``vd_ready`` reaches the port two cycles late. So the first event accepted at
+the top after a reset reaches its partition when the partition has been ready
+for four cycles, and its draw register, bucket and time base have stepped four
+times.
 
 ``hresetn`` resets the fabric domain only. The core domain keeps its registers
 and event traffic goes on.

@@ -1,0 +1,1519 @@
+`timescale 1ns/1ps
+
+module sfb_tb;
+
+  import sfb_pkg::LEVELS;
+  import sfb_model_pkg::*;
+
+  localparam real HCLK_PERIOD = 2.0;
+  localparam real HCLK_OFFSET = 0.378;
+  localparam real RESET_VIEW_NS = 8.0;
+  localparam real MIN_RESET_NS = 20.0;
+
+  real period_ns = 0.833;
+  string test_name = "workload";
+  int seed = 1;
+
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  logic [3:0] ev_valid = 0;
+  logic [3:0] ev_dequeue = 0;
+  logic [3:0] ev_ecn = 0;
+  logic [3:0] ev_generation = 0;
+  logic [255:0] ev_signature = 0;
+  wire [3:0] vd_valid;
+  wire [3:0] vd_mark;
+  wire [3:0] vd_drop;
+  wire [3:0] vd_generation;
+  wire vd_ready;
+  logic ahb_hsel = 0;
+  logic [15:0] ahb_haddr = 0;
+  logic [1:0] ahb_htrans = 0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 0;
+  logic [31:0] ahb_hwdata = 0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic scan_en = 0;
+  logic [17:0] scan_in = 0;
+  wire [17:0] scan_out;
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  sfb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ev_valid(ev_valid),
+    .ev_dequeue(ev_dequeue),
+    .ev_ecn(ev_ecn),
+    .ev_generation(ev_generation),
+    .ev_signature(ev_signature),
+    .vd_valid(vd_valid),
+    .vd_mark(vd_mark),
+    .vd_drop(vd_drop),
+    .vd_generation(vd_generation),
+    .vd_ready(vd_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  // Edges are placed on absolute times, so the 1 ps rounding of each half
+  // period does not add up into a slower clock.
+  initial begin
+    longint edges = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      edges++;
+      #(edges * period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(HCLK_OFFSET);
+    forever begin
+      hclk = 1;
+      #(HCLK_PERIOD / 2.0);
+      hclk = 0;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s (time %0.3f ns, cycle %0d)", message, $realtime, cycle);
+    $finish;
+  endtask
+
+  // watchdog
+  real watchdog_ns = 200000.0;
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+  // cycle count and reset history
+  longint cycle = 0;
+  bit core_reset_edge[longint];
+  real rst_fall_time = -1000.0;
+  real rst_rise_time = -1000.0;
+
+  always @(posedge clk) begin
+    cycle++;
+    core_reset_edge[cycle] = !rst_n;
+  end
+
+  always @(rst_n) begin
+    if (rst_n)
+      rst_rise_time = $realtime;
+    else
+      rst_fall_time = $realtime;
+  end
+
+  sfb_predictor predictor = new();
+
+  // queue manager view: events awaiting verdicts, packets held in the queue
+  typedef struct packed {
+    logic [63:0] signature;
+    bit ecn;
+    bit dequeue;
+    longint cycle;
+  } sent_t;
+
+  typedef struct packed {
+    logic [63:0] signature;
+    bit ecn;
+    bit generation;
+  } packet_t;
+
+  typedef struct packed {
+    bit valid;
+    bit dequeue;
+    bit ecn;
+    bit generation;
+    logic [63:0] signature;
+  } stimulus_t;
+
+  sent_t awaiting[GROUPS][$];
+  packet_t backlog[GROUPS][$];
+
+  typedef struct {
+    ports_t ports;
+    bit core_reset;
+    operation_t events[GROUPS];
+  } observation_t;
+
+  observation_t history[$];
+  longint accepted_events = 0;
+  int latency_min = 1000;
+  int latency_max = 0;
+  longint release_cycle = -1;
+  bit ready_was = 0;
+  int ready_delay_min = 1000;
+  int ready_delay_max = 0;
+  bit checking = 1;
+  bit debug = 0;
+  initial debug = $test$plusargs("debug");
+
+  // checker, in the middle of each clk cycle
+  always @(negedge clk) begin
+    #0.05;
+    check_cycle();
+  end
+
+  task automatic check_cycle();
+    observation_t seen;
+    seen.core_reset = core_reset_edge.exists(cycle) ? core_reset_edge[cycle] : 1;
+    seen.ports.ready = vd_ready;
+    seen.ports.valid = vd_valid;
+    seen.ports.mark = vd_mark;
+    seen.ports.drop = vd_drop;
+    seen.ports.generation = vd_generation;
+    for (int g = 0; g < GROUPS; g++) begin
+      seen.events[g] = '0;
+      if (ev_valid[g] && vd_ready === 1'b1) begin
+        seen.events[g].valid = 1;
+        seen.events[g].dequeue = ev_dequeue[g];
+        seen.events[g].ecn = ev_ecn[g];
+        seen.events[g].event_generation = ev_generation[g];
+        seen.events[g].signature = ev_signature[64 * g +: 64];
+      end
+    end
+
+    if (cycle >= 3 && $isunknown({vd_valid, vd_ready}) || $isunknown(vd_valid & (vd_mark | vd_drop | vd_generation)))
+      fail($sformatf("unknown value on vd_valid/vd_ready or a valid verdict: %b %b %b %b %b", vd_valid, vd_ready,
+                     vd_mark, vd_drop, vd_generation));
+    if (cycle >= 3 && scan_out !== 18'h0)
+      fail($sformatf("scan_out is %h, the RTL drives it low", scan_out));
+
+    // reset and ready; outputs are judged once a reset edge has acted
+    if (cycle < 3) begin
+      history.push_back(seen);
+      return;
+    end
+    if (seen.core_reset) begin
+      if (vd_ready || vd_valid != 0)
+        fail("vd_ready or vd_valid high while the core is in reset");
+      release_cycle = -1;
+      foreach (awaiting[g])
+        awaiting[g].delete();
+      foreach (backlog[g])
+        backlog[g].delete();
+    end else if (release_cycle < 0) begin
+      release_cycle = cycle;
+    end
+    if (vd_ready && !ready_was) begin
+      longint delay;
+      delay = cycle - release_cycle;
+      if (seen.core_reset || delay < 128 || delay > 200)
+        fail($sformatf("vd_ready rose %0d cycles after rst_n was seen high", delay));
+      if (delay < ready_delay_min)
+        ready_delay_min = delay;
+      if (delay > ready_delay_max)
+        ready_delay_max = delay;
+    end
+    if (!vd_ready && ready_was && !seen.core_reset)
+      fail("vd_ready fell without a reset");
+    ready_was = vd_ready;
+
+    // verdicts in order per group
+    for (int g = 0; g < GROUPS; g++) begin
+      if (vd_valid[g]) begin
+        sent_t sent;
+        int latency;
+        if (awaiting[g].size() == 0)
+          fail($sformatf("verdict on group %0d with no event waiting", g));
+        sent = awaiting[g].pop_front();
+        latency = cycle - sent.cycle;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (!sent.dequeue)
+          backlog[g].push_back('{sent.signature, sent.ecn, vd_generation[g]});
+      end
+      if (seen.events[g].valid) begin
+        awaiting[g].push_back('{seen.events[g].signature, seen.events[g].ecn, seen.events[g].dequeue, cycle});
+        accepted_events++;
+      end
+    end
+
+    // the model runs one cycle behind, so every access of that cycle is known
+    history.push_back(seen);
+    if (history.size() > 1) begin
+      observation_t past;
+      past = history.pop_front();
+      if (!predictor.step(past.events, past.core_reset, past.ports.ready, past.ports) && checking)
+        fail(predictor.failure);
+    end
+  endtask
+
+  // stimulus
+  task automatic drive(stimulus_t stimulus[GROUPS]);
+    @(negedge clk);
+    for (int g = 0; g < GROUPS; g++) begin
+      ev_valid[g] = stimulus[g].valid;
+      ev_dequeue[g] = stimulus[g].dequeue;
+      ev_ecn[g] = stimulus[g].ecn;
+      ev_generation[g] = stimulus[g].generation;
+      ev_signature[64 * g +: 64] = stimulus[g].signature;
+    end
+  endtask
+
+  task automatic idle(int count);
+    stimulus_t none[GROUPS];
+    foreach (none[g])
+      none[g] = '0;
+    for (int i = 0; i < count; i++)
+      drive(none);
+  endtask
+
+  // AHB-Lite master
+  typedef struct {
+    int id;
+    bit write;
+    logic [15:0] address;
+    logic [2:0] size;
+    logic [31:0] data;
+  } transfer_t;
+
+  typedef struct {
+    transfer_t transfer;
+    bit done;
+    bit aborted;
+    bit error;
+    logic [31:0] rdata;
+    longint first;
+    longint last;
+    real start_time;
+    bit allow_okay;
+    bit allow_error;
+    bit expect_zero;
+    bit posted_write;
+    bit posted_read;
+  } outcome_t;
+
+  transfer_t ahb_queue[$];
+  outcome_t outcomes[int];
+  int next_transfer = 1;
+  int transfers_done = 0;
+  int transfers_error = 0;
+  int transfers_ignored = 0;
+  int transfers_aborted = 0;
+
+  function automatic bit readable(logic [15:0] address);
+    if (address[1:0] != 0)
+      return 0;
+    if (address <= 16'h00C)
+      return 1;
+    if (address >= 16'h100 && address < 16'h180)
+      return 1;
+    if (address >= 16'h1000 && address < 16'h2000)
+      return address[9:2] <= 8'h08 || address[9:2] == 8'h10 || address[9:2] == 8'h11;
+    return 0;
+  endfunction
+
+  function automatic bit writable(logic [15:0] address);
+    if (address[1:0] != 0)
+      return 0;
+    if (address == 16'h004 || address == 16'h008)
+      return 1;
+    if (address >= 16'h100 && address < 16'h180)
+      return 1;
+    if (address >= 16'h1000 && address < 16'h2000)
+      return address[9:2] <= 8'h08;
+    return 0;
+  endfunction
+
+  function automatic int shift_class(logic [15:0] address);
+    if (address == 16'h004 || address == 16'h008)
+      return SHIFT_TIMER;
+    if (address == 16'h00C)
+      return SHIFT_LOOSE;
+    if (address >= 16'h100 && address < 16'h180)
+      return (address[4:2] == STAT_SWAP) ? SHIFT_LOOSE : SHIFT_NONE;
+    if (address >= 16'h1000)
+      return SHIFT_PART;
+    return SHIFT_NONE;
+  endfunction
+
+  // outcome allowed for an address phase sampled now
+  task automatic classify(inout outcome_t outcome, input int edges_after_release);
+    real now = $realtime;
+    bit core_either = 0;
+    bit core_down = 0;
+    transfer_t t = outcome.transfer;
+    if (!rst_n) begin
+      if (now - rst_fall_time <= RESET_VIEW_NS)
+        core_either = 1;
+      else
+        core_down = 1;
+    end else if (now - rst_rise_time <= RESET_VIEW_NS) begin
+      core_either = 1;
+    end
+    outcome.first = cycle;
+    outcome.start_time = now;
+    if (edges_after_release <= 2) begin
+      outcome.allow_okay = 1;
+      outcome.expect_zero = 1;
+      transfers_ignored++;
+      return;
+    end
+    if (t.size != 3'd2 || core_down) begin
+      outcome.allow_error = 1;
+      return;
+    end
+    outcome.allow_okay = 1;
+    outcome.allow_error = core_either;
+    if (t.write && writable(t.address)) begin
+      predictor.post_write(t.id, t.address, t.data, cycle, shift_class(t.address));
+      outcome.posted_write = 1;
+    end else if (!t.write && readable(t.address)) begin
+      predictor.post_read(t.id, t.address, cycle, shift_class(t.address));
+      outcome.posted_read = 1;
+    end else if (!t.write) begin
+      outcome.expect_zero = 1;
+    end
+  endtask
+
+  task automatic complete(inout outcome_t outcome, input bit error, input logic [31:0] rdata);
+    outcome.done = 1;
+    outcome.error = error;
+    outcome.rdata = rdata;
+    outcome.last = cycle;
+    transfers_done++;
+    if (debug)
+      $display("debug transfer %0d %s 0x%04h cycles %0d to %0d error %b data %08h", outcome.transfer.id,
+               outcome.transfer.write ? "write" : "read", outcome.transfer.address, outcome.first, cycle, error, rdata);
+    if (rst_fall_time > outcome.start_time || rst_rise_time > outcome.start_time)
+      outcome.allow_error = 1;
+    if (error && !outcome.allow_error)
+      fail($sformatf("transfer %0d to 0x%04h got ERROR, OKAY expected", outcome.transfer.id, outcome.transfer.address));
+    if (!error && !outcome.allow_okay)
+      fail($sformatf("transfer %0d to 0x%04h size %0d got OKAY, ERROR expected", outcome.transfer.id,
+                     outcome.transfer.address, outcome.transfer.size));
+    if (error)
+      transfers_error++;
+    if (error) begin
+      if (outcome.posted_write)
+        predictor.cancel_write(outcome.transfer.id);
+      if (outcome.posted_read)
+        predictor.drop_read(outcome.transfer.id);
+      if (predictor.candidates.size() == 0)
+        fail(predictor.failure);
+      return;
+    end
+    if (outcome.posted_write)
+      predictor.close_write(outcome.transfer.id, cycle);
+    if (outcome.posted_read)
+      predictor.close_read(outcome.transfer.id, cycle, rdata);
+    if (!outcome.transfer.write && outcome.expect_zero && rdata !== 32'h0)
+      fail($sformatf("read of 0x%04h returned 0x%08h, zero expected", outcome.transfer.address, rdata));
+  endtask
+
+  task automatic abort(inout outcome_t outcome);
+    outcome.done = 1;
+    outcome.aborted = 1;
+    transfers_aborted++;
+    if (outcome.posted_write)
+      predictor.release_write(outcome.transfer.id, cycle + 24);
+    if (outcome.posted_read)
+      predictor.drop_read(outcome.transfer.id);
+  endtask
+
+  initial begin : master
+    transfer_t address_phase;
+    bit address_on = 0;
+    transfer_t data_phase;
+    bit data_on = 0;
+    bit seen_ready = 1;
+    bit seen_error = 0;
+    logic [31:0] seen_rdata = 0;
+    bit error_first = 0;
+    bit error_earlier = 0;
+    int edges_after_release = 0;
+    int powered_edges = 0;
+    forever begin
+      @(posedge hclk);
+      // a clk edge at the same instant is counted first
+      #0.001;
+      if (!hresetn) begin
+        edges_after_release = 0;
+        if (data_on)
+          abort(outcomes[data_phase.id]);
+        data_on = 0;
+        if (!address_on && ahb_queue.size() != 0) begin
+          address_phase = ahb_queue.pop_front();
+          address_on = 1;
+        end
+      end else begin
+        edges_after_release++;
+        if (seen_ready) begin
+          if (data_on) begin
+            if (seen_error && !error_earlier)
+              fail("ERROR response without its first cycle (HREADYOUT low, HRESP high)");
+            complete(outcomes[data_phase.id], seen_error, seen_rdata);
+          end
+          data_on = address_on;
+          data_phase = address_phase;
+          error_first = 0;
+          if (address_on)
+            classify(outcomes[address_phase.id], edges_after_release);
+          address_on = 0;
+          if (ahb_queue.size() != 0) begin
+            address_phase = ahb_queue.pop_front();
+            address_on = 1;
+          end
+        end
+      end
+      #0.049;
+      ahb_hsel = address_on;
+      ahb_htrans = address_on ? 2'b10 : 2'b00;
+      ahb_haddr = address_on ? address_phase.address : ahb_haddr;
+      ahb_hwrite = address_on ? address_phase.write : 1'b0;
+      ahb_hsize = address_on ? address_phase.size : 3'd2;
+      if (data_on && data_phase.write)
+        ahb_hwdata = data_phase.data;
+      @(negedge hclk);
+      error_earlier = error_first;
+      seen_ready = ahb_hreadyout;
+      seen_error = ahb_hresp;
+      seen_rdata = ahb_hrdata;
+      if (powered_edges < 3) begin
+        powered_edges++;
+        seen_ready = 1;
+        seen_error = 0;
+        continue;
+      end
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("HREADYOUT or HRESP unknown");
+      if (!hresetn && (!seen_ready || seen_error))
+        fail("HREADYOUT low or HRESP high while hresetn is low");
+      if (!hresetn)
+        seen_ready = 1;
+      if (hresetn && !data_on && (!seen_ready || seen_error))
+        fail("HREADYOUT low or HRESP high with no transfer pending");
+      if (hresetn && data_on && error_earlier && !(seen_ready && seen_error))
+        fail("ERROR response longer than two cycles");
+      error_first = hresetn && data_on && !seen_ready && seen_error;
+    end
+  end
+
+  function automatic int ahb_push(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    transfer_t t;
+    outcome_t outcome;
+    t.id = next_transfer++;
+    t.write = write;
+    t.address = address;
+    t.size = size;
+    t.data = data;
+    outcome = '{default: 0};
+    outcome.transfer = t;
+    outcomes[t.id] = outcome;
+    ahb_queue.push_back(t);
+    return t.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!outcomes[id].done)
+      @(negedge hclk);
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    int id = ahb_push(1, address, data);
+    ahb_wait(id);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    int id = ahb_push(0, address, 0);
+    ahb_wait(id);
+    data = outcomes[id].rdata;
+  endtask
+
+  // the model judges the data
+  task automatic read_checked(logic [15:0] address);
+    int id = ahb_push(0, address, 0);
+    ahb_wait(id);
+  endtask
+
+  function automatic logic [15:0] part_address(int g, int number);
+    return 16'h1000 + 16'(g) * 16'h400 + 16'(number) * 4;
+  endfunction
+
+  function automatic logic [15:0] stat_address(int g, int k);
+    return 16'h100 + 16'(g) * 16'h20 + 16'(k) * 4;
+  endfunction
+
+  task automatic part_write_all(int number, logic [15:0] value);
+    int ids[GROUPS];
+    for (int g = 0; g < GROUPS; g++)
+      ids[g] = ahb_push(1, part_address(g, number), {16'h0, value});
+    for (int g = 0; g < GROUPS; g++)
+      ahb_wait(ids[g]);
+  endtask
+
+  // model settles every open access: the window and the longest shift have passed
+  task automatic settle();
+    int open;
+    do begin
+      @(negedge clk);
+      open = 0;
+      foreach (predictor.candidates[c])
+        open += predictor.candidates[c].writes.size() + predictor.candidates[c].reads.size();
+    end while (open != 0 || ahb_queue.size() != 0);
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic read_all_registers();
+    for (int a = 0; a < 16; a += 4)
+      void'(ahb_push(0, 16'(a), 0));
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < 8; k++)
+        void'(ahb_push(0, stat_address(g, k), 0));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int r = 0; r <= 8; r++)
+        void'(ahb_push(0, part_address(g, r), 0));
+      void'(ahb_push(0, part_address(g, REG_STATUS), 0));
+      void'(ahb_push(0, part_address(g, REG_TOKENS), 0));
+    end
+    settle();
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic fabric_reset_pulse(real length_ns);
+    hresetn = 0;
+    #(length_ns);
+    hresetn = 1;
+  endtask
+
+  task automatic wait_ready();
+    int count = 0;
+    @(negedge clk);
+    while (!vd_ready) begin
+      @(negedge clk);
+      if (++count > 400)
+        fail("vd_ready did not rise");
+    end
+  endtask
+
+  // Registers that set a phase (the draw, the time base, the bucket) are
+  // written while the partitions clear after a core reset: nothing steps
+  // there, so the landing cycle cannot matter.
+  task automatic configure_in_clear(logic [15:0] addresses[$], logic [31:0] values[$]);
+    int ids[$];
+    core_reset_pulse(MIN_RESET_NS);
+    #(RESET_VIEW_NS + 1.0);
+    foreach (addresses[i])
+      ids.push_back(ahb_push(1, addresses[i], values[i]));
+    foreach (ids[i])
+      ahb_wait(ids[i]);
+    if (vd_ready)
+      fail("the writes made while the partitions clear ended after vd_ready rose");
+    wait_ready();
+  endtask
+
+  task automatic part_in_clear(int number, logic [15:0] values[GROUPS]);
+    logic [15:0] addresses[$];
+    logic [31:0] data[$];
+    for (int g = 0; g < GROUPS; g++) begin
+      addresses.push_back(part_address(g, number));
+      data.push_back({16'h0, values[g]});
+    end
+    configure_in_clear(addresses, data);
+  endtask
+
+  // signatures that hash to chosen bins, by solving the linear hash
+  function automatic bit solve_signature(logic [70:0] keys[$], logic [7:0] targets[$], output logic [63:0] signature);
+    logic [63:0] rows[$];
+    bit values[$];
+    int pivots[$];
+    int rank = 0;
+    foreach (keys[n])
+      for (int i = 0; i < 8; i++) begin
+        rows.push_back(keys[n][i +: 64]);
+        values.push_back(targets[n][i]);
+      end
+    for (int column = 0; column < 64 && rank < rows.size(); column++) begin
+      int found = -1;
+      for (int r = rank; r < rows.size(); r++)
+        if (rows[r][column]) begin
+          found = r;
+          break;
+        end
+      if (found < 0)
+        continue;
+      begin
+        logic [63:0] row = rows[found];
+        bit value = values[found];
+        rows[found] = rows[rank];
+        values[found] = values[rank];
+        rows[rank] = row;
+        values[rank] = value;
+      end
+      for (int r = 0; r < rows.size(); r++)
+        if (r != rank && rows[r][column]) begin
+          rows[r] ^= rows[rank];
+          values[r] ^= values[rank];
+        end
+      pivots.push_back(column);
+      rank++;
+    end
+    for (int r = rank; r < rows.size(); r++)
+      if (values[r])
+        return 0;
+    signature = {$urandom, $urandom};
+    for (int r = 0; r < rank; r++) begin
+      logic [63:0] row = rows[r];
+      row[pivots[r]] = 0;
+      signature[pivots[r]] = values[r] ^ (^(row & signature));
+    end
+    return 1;
+  endfunction
+
+  // signature whose index in each level of one set is given
+  function automatic logic [63:0] signature_for(int g, int set, logic [7:0] indexes[LEVELS]);
+    logic [70:0] keys[$];
+    logic [7:0] targets[$];
+    logic [63:0] signature;
+    sfb_partition part = predictor.front().parts[g];
+    for (int l = 0; l < LEVELS; l++) begin
+      keys.push_back(part.keys[set][l]);
+      targets.push_back(indexes[l]);
+    end
+    if (!solve_signature(keys, targets, signature))
+      $display("note: no signature for group %0d set %0d, random one used", g, set);
+    return signature;
+  endfunction
+
+  function automatic stimulus_t enqueue(logic [63:0] signature, bit ecn);
+    stimulus_t s;
+    s = '0;
+    s.valid = 1;
+    s.ecn = ecn;
+    s.signature = signature;
+    return s;
+  endfunction
+
+  function automatic stimulus_t dequeue(logic [63:0] signature, bit generation);
+    stimulus_t s;
+    s = '0;
+    s.valid = 1;
+    s.dequeue = 1;
+    s.generation = generation;
+    s.signature = signature;
+    return s;
+  endfunction
+
+  // a task, not a function: Verilator may evaluate a function call in both
+  // arms of a conditional, and this one pops the queue
+  task automatic dequeue_oldest(int g, output stimulus_t stimulus);
+    packet_t packet;
+    stimulus = '0;
+    if (backlog[g].size() == 0)
+      return;
+    packet = backlog[g].pop_front();
+    stimulus = dequeue(packet.signature, packet.generation);
+  endtask
+
+  function automatic bit generation_now(int g);
+    return predictor.front().parts[g].generation;
+  endfunction
+
+  task automatic start_up();
+    rst_n = 0;
+    hresetn = 0;
+    #(30.0);
+    hresetn = 1;
+    #(3.0);
+    rst_n = 1;
+    wait_ready();
+    repeat (8) @(negedge hclk);
+  endtask
+
+  task automatic finish(string summary);
+    int unsigned leads = 0;
+    int unsigned part_shifts = 0;
+    int unsigned timer_shifts = 0;
+    idle(16);
+    settle();
+    checking = 0;
+    if (predictor.candidates.size() == 0)
+      fail(predictor.failure);
+    foreach (predictor.candidates[c]) begin
+      leads |= predictor.candidates[c].lead_shifts;
+      part_shifts |= predictor.candidates[c].part_shifts;
+      timer_shifts |= predictor.candidates[c].timer_shifts;
+    end
+    $display("checked %s; %0d events, %0d verdicts compared, %0d transfers (%0d ERROR, %0d ignored, %0d cut), candidates at most %0d, vd_ready rise %0d to %0d cycles after reset, allowed ready leads %0h, register shifts %0h, timer shifts %0h (masks)",
+             summary, accepted_events, predictor.verdicts_checked, transfers_done, transfers_error, transfers_ignored,
+             transfers_aborted, predictor.most_candidates, ready_delay_min, ready_delay_max,
+             leads, part_shifts, timer_shifts);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // flows of the workload
+  logic [63:0] flow_signature[GROUPS][$];
+  bit flow_ecn[GROUPS][$];
+
+  function automatic void make_flows(int count);
+    for (int g = 0; g < GROUPS; g++) begin
+      flow_signature[g].delete();
+      flow_ecn[g].delete();
+      for (int f = 0; f < count; f++) begin
+        flow_signature[g].push_back({$urandom, $urandom});
+        flow_ecn[g].push_back($urandom % 2);
+      end
+    end
+  endfunction
+
+  // flows 0 to 3 of a group are heavy and never slow down
+  task automatic queue_manager_event(int g, int target, int heavy_percent, output stimulus_t stimulus);
+    int flow;
+    int dequeue_percent;
+    int draw_percent;
+    dequeue_percent = (backlog[g].size() > target) ? 60 : 35;
+    draw_percent = $urandom % 100;
+    if (backlog[g].size() != 0 && draw_percent < dequeue_percent) begin
+      dequeue_oldest(g, stimulus);
+      return;
+    end
+    draw_percent = $urandom % 100;
+    if (draw_percent < heavy_percent)
+      flow = $urandom % 4;
+    else
+      flow = 4 + $urandom % (flow_signature[g].size() - 4);
+    stimulus = enqueue(flow_signature[g][flow], flow_ecn[g][flow]);
+  endtask
+
+  task automatic run_workload();
+    int total = 9000;
+    int steady_start = 3000;
+    int steady_length = 2000;
+    longint events_at_start;
+    real time_at_start;
+    real events_per_ns;
+    void'($value$plusargs("cycles=%d", total));
+    make_flows(1500);
+    part_in_clear(REG_TICK_CYCLES, '{15, 15, 15, 15});
+    reg_write(16'h008, 2600);
+    reg_write(16'h004, 1);
+    for (int i = 0; i < total; i++) begin
+      stimulus_t stimulus[GROUPS];
+      bit steady = (i >= steady_start && i < steady_start + steady_length);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!steady && $urandom % 16 == 0)
+          stimulus[g] = '0;
+        else
+          queue_manager_event(g, 200, 40, stimulus[g]);
+      end
+      drive(stimulus);
+      if (i == steady_start) begin
+        events_at_start = accepted_events;
+        time_at_start = $realtime;
+      end
+      if (i == steady_start + steady_length) begin
+        events_per_ns = real'(accepted_events - events_at_start) / ($realtime - time_at_start);
+        $display("FIGURE events_per_ns %0.3f", events_per_ns);
+      end
+      if (i % 1000 == 999)
+        for (int g = 0; g < GROUPS; g++)
+          void'(ahb_push(0, stat_address(g, $urandom % 8), 0));
+    end
+    idle(20);
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < 8; k++)
+        void'(ahb_push(0, stat_address(g, k), 0));
+    settle();
+    for (int g = 0; g < GROUPS; g++)
+      if (predictor.front().stats[g][STAT_SWAP] < 3)
+        fail($sformatf("group %0d saw %0d swaps, three wanted", g, predictor.front().stats[g][STAT_SWAP]));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_min != 12 || latency_max != 12)
+      fail($sformatf("latency %0d to %0d cycles", latency_min, latency_max));
+    finish($sformatf("workload of %0d cycles, %0d swaps per group (%0d requested while a scrub walked), %0d drops and marks in group 0",
+                     total, predictor.front().stats[0][STAT_SWAP], predictor.front().parts[0].deferred_swaps,
+                     predictor.front().stats[0][STAT_MARK] + predictor.front().stats[0][STAT_DROP_PROB]
+                     + predictor.front().stats[0][STAT_DROP_PENALTY]));
+  endtask
+
+  // same-word sequences
+  bit driven_valid[GROUPS][longint];
+
+  task automatic drive_logged(stimulus_t stimulus[GROUPS]);
+    drive(stimulus);
+    for (int g = 0; g < GROUPS; g++)
+      driven_valid[g][cycle] = stimulus[g].valid;
+  endtask
+
+  int same_word_sequences = 0;
+  int scrub_meetings = 0;
+
+  task automatic same_word_round(int round, int set_choice);
+    stimulus_t plan[GROUPS][$];
+    int longest = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int pattern = (round + g) % 4;
+      logic [6:0] words[LEVELS];
+      int set = set_choice ? !predictor.front().parts[g].active : predictor.front().parts[g].active;
+      bit odd[4];
+      case (pattern)
+        0: odd = '{0, 1, 1, 1};
+        1: odd = '{0, 0, 0, 0};
+        2: odd = '{0, 1, 0, 1};
+        default: odd = '{1, 0, 0, 1};
+      endcase
+      for (int l = 0; l < LEVELS; l++)
+        words[l] = (round % 3 == 0) ? 7'(g + 5) : 7'($urandom);
+      for (int n = 0; n < 4; n++) begin
+        logic [7:0] indexes[LEVELS];
+        logic [63:0] signature;
+        int gap = ($urandom % 3 == 0) ? $urandom % 4 : 0;
+        for (int l = 0; l < LEVELS; l++)
+          indexes[l] = {words[l], odd[n]};
+        signature = signature_for(g, set, indexes);
+        if ($urandom % 4 == 0)
+          plan[g].push_back(dequeue(signature, predictor.front().parts[g].generation));
+        else
+          plan[g].push_back(enqueue(signature, $urandom % 2));
+        for (int k = 0; k < gap; k++)
+          plan[g].push_back('0);
+      end
+      if (plan[g].size() > longest)
+        longest = plan[g].size();
+      same_word_sequences++;
+    end
+    for (int i = 0; i < longest; i++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = (i < plan[g].size()) ? plan[g][i] : '0;
+      drive_logged(stimulus);
+    end
+  endtask
+
+  // the scrub word that an event driven next will follow
+  function automatic int scrub_ahead(int g);
+    sfb_model model = predictor.front();
+    sfb_partition part = model.parts[g];
+    longint processed = predictor.cycle_number - 1;
+    int idles = 0;
+    if (!part.walking)
+      return -1;
+    for (int i = 0; i < ENTRY + 1; i++)
+      if (!part.pipe[i].valid)
+        idles++;
+    for (longint c = processed + 1; c <= cycle; c++)
+      if (!(driven_valid[g].exists(c) && driven_valid[g][c]))
+        idles++;
+    return part.scrub_word + idles;
+  endfunction
+
+  task automatic run_same_word();
+    part_write_all(REG_P_INCREMENT, 16'h5555);
+    part_write_all(REG_P_DECREMENT, 16'h5555);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_BUCKET_DEPTH, 0);
+    for (int g = 0; g < GROUPS; g++)
+      reg_write(part_address(g, REG_THRESHOLD), g);
+    settle();
+    for (int round = 0; round < 120; round++)
+      same_word_round(round, round % 5 == 4);
+    idle(20);
+
+    // scrub operations meeting events on the retired set
+    reg_write(16'h008, 300);
+    reg_write(16'h004, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      int guard = 0;
+      while (!predictor.front().parts[0].walking) begin
+        idle(1);
+        if (++guard > 2000)
+          fail("no swap started a scrub");
+      end
+      if (pass == 1)
+        reg_write(16'h004, 0);
+      for (int i = 0; i < 400; i++) begin
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++) begin
+          int word = scrub_ahead(g);
+          stimulus[g] = '0;
+          if (i % 2 == 0 && word >= 1 && word <= 127) begin
+            logic [7:0] indexes[LEVELS];
+            int target = word - 1 + (i / 2) % 3;
+            if (target > 127)
+              target = 127;
+            for (int l = 0; l < LEVELS; l++)
+              indexes[l] = {7'(target), 1'($urandom)};
+            stimulus[g] = enqueue(signature_for(g, !predictor.front().parts[g].active, indexes), $urandom % 2);
+            scrub_meetings++;
+          end
+        end
+        drive_logged(stimulus);
+      end
+      // events after the walk read what the scrub and the events left
+      for (int round = 0; round < 40; round++)
+        same_word_round(round, 1);
+    end
+    finish($sformatf("%0d same-word sequences, %0d events next to a scrub of their word", same_word_sequences,
+                     scrub_meetings));
+  endtask
+
+  // one unresponsive flow per group stays in the queue across swaps
+  task automatic run_standing();
+    logic [63:0] flow[GROUPS];
+    int checks = 0;
+    logic [31:0] value;
+    for (int g = 0; g < GROUPS; g++)
+      flow[g] = {$urandom, $urandom};
+    part_in_clear(REG_TICK_CYCLES, '{7, 7, 7, 7});
+    reg_write(16'h008, 700);
+    reg_write(16'h004, 1);
+    for (int i = 0; i < 3200; i++) begin
+      stimulus_t stimulus[GROUPS];
+      if (i % 200 == 199) begin
+        idle(20);
+        for (int g = 0; g < GROUPS; g++) begin
+          sfb_partition part = predictor.front().parts[g];
+          for (int l = 0; l < LEVELS; l++) begin
+            bin_t bin = part.occupancy(part.active, l, flow[g]);
+            if (bin.q != backlog[g].size())
+              fail($sformatf("group %0d level %0d: model occupancy %0d, %0d packets queued", g, l, bin.q,
+                             backlog[g].size()));
+          end
+          checks++;
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        stimulus[g] = '0;
+        if ($urandom % 2 == 0) begin
+          if (backlog[g].size() > 40 + 10 * g && $urandom % 2 == 0)
+            dequeue_oldest(g, stimulus[g]);
+          else
+            stimulus[g] = enqueue(flow[g], g % 2);
+        end
+      end
+      drive(stimulus);
+    end
+    idle(20);
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_read(stat_address(g, STAT_UNDERFLOW), value);
+      if (value != 0)
+        fail($sformatf("group %0d counted %0d underflows", g, value));
+      reg_read(stat_address(g, STAT_SWAP), value);
+      if (value < 2)
+        fail($sformatf("group %0d saw %0d swaps", g, value));
+    end
+    finish($sformatf("standing flows across %0d swaps, %0d occupancy checks", predictor.front().stats[0][STAT_SWAP],
+                     checks));
+  endtask
+
+  // a reset in each cycle of a transfer
+  task automatic readback(logic [15:0] target);
+    void'(ahb_push(0, 16'h000, 0));
+    void'(ahb_push(0, 16'h004, 0));
+    void'(ahb_push(0, 16'h008, 0));
+    void'(ahb_push(0, target, 0));
+    void'(ahb_push(0, part_address(3, REG_P_DECREMENT), 0));
+    void'(ahb_push(0, stat_address(1, STAT_ENQUEUE), 0));
+    settle();
+  endtask
+
+  int sweep_points = 0;
+
+  task automatic sweep_transfer(bit core, bit write, int offset, output bit past_end);
+    logic [15:0] target = part_address(1, REG_P_INCREMENT);
+    int id;
+    reg_write(target, 16'h0321);
+    reg_write(16'h008, 32'h0000_1234);
+    settle();
+    @(posedge hclk);
+    id = write ? ahb_push(1, target, 32'h0000_7654) : ahb_push(0, target, 0);
+    while (outcomes[id].first == 0 && !outcomes[id].done)
+      @(posedge clk);
+    if (core) begin
+      repeat (offset) @(posedge clk);
+      #0.1;
+    end else begin
+      repeat (offset) @(posedge hclk);
+      #0.3;
+    end
+    past_end = outcomes[id].done;
+    if (core) begin
+      core_reset_pulse(MIN_RESET_NS);
+      wait_ready();
+    end else begin
+      fabric_reset_pulse(MIN_RESET_NS);
+      repeat (4) @(posedge hclk);
+    end
+    ahb_wait(id);
+    readback(target);
+    sweep_points++;
+  endtask
+
+  task automatic run_reset_sweep();
+    for (int core = 0; core < 2; core++)
+      for (int write = 0; write < 2; write++) begin
+        bit past_end = 0;
+        for (int offset = 0; !past_end && offset < 40; offset++)
+          sweep_transfer(core, write, offset, past_end);
+      end
+    finish($sformatf("%0d reset starts over reads and writes", sweep_points));
+  endtask
+
+  // limits of p, q, the stamp, the draw and the bucket
+  task automatic enqueue_burst(int g, logic [63:0] signature, int count, bit ecn);
+    for (int i = 0; i < count; i++) begin
+      stimulus_t stimulus[GROUPS];
+      foreach (stimulus[k])
+        stimulus[k] = '0;
+      stimulus[g] = enqueue(signature, ecn);
+      drive(stimulus);
+    end
+  endtask
+
+  task automatic dequeue_burst(int g, logic [63:0] signature, int count);
+    for (int i = 0; i < count; i++) begin
+      stimulus_t stimulus[GROUPS];
+      foreach (stimulus[k])
+        stimulus[k] = '0;
+      stimulus[g] = dequeue(signature, generation_now(g));
+      drive(stimulus);
+    end
+  endtask
+
+  // a signature whose indexes in the active set are all empty
+  function automatic logic [63:0] fresh_signature(int g);
+    sfb_partition part = predictor.front().parts[g];
+    for (int tries = 0; tries < 1000; tries++) begin
+      logic [63:0] signature = {$urandom, $urandom};
+      bit empty = 1;
+      for (int s = 0; s < 2; s++)
+        for (int l = 0; l < LEVELS; l++)
+          if (part.occupancy(s, l, signature) != 0)
+            empty = 0;
+      if (empty)
+        return signature;
+    end
+    return {$urandom, $urandom};
+  endfunction
+
+  int draw_edges = 0;
+
+  // an enqueue whose pmin is the draw it meets, or one above it
+  task automatic draw_edge(int g, int above);
+    sfb_partition part;
+    logic [31:0] draw;
+    longint event_cycle;
+    logic [63:0] signature = fresh_signature(g);
+    stimulus_t stimulus[GROUPS];
+    do begin
+      part = predictor.front().parts[g];
+      draw = part.draw;
+      event_cycle = cycle + 80;
+      for (longint c = predictor.cycle_number; c < event_cycle + ENTRY + 7; c++)
+        draw = draw_step(draw);
+      if (draw[15:0] >= 16'hFFF0)
+        idle(1);
+    end while (draw[15:0] >= 16'hFFF0);
+    reg_write(part_address(g, REG_P_INCREMENT), {16'h0, draw[15:0] + 16'(above)});
+    while (cycle + 1 < event_cycle)
+      idle(1);
+    foreach (stimulus[k])
+      stimulus[k] = '0;
+    stimulus[g] = enqueue(signature, 1);
+    drive(stimulus);
+    idle(16);
+    draw_edges++;
+  endtask
+
+  task automatic run_limits();
+    logic [63:0] signature;
+
+    // q saturates at 2047 and comes back down
+    reg_write(part_address(0, REG_THRESHOLD), 2047);
+    signature = fresh_signature(0);
+    enqueue_burst(0, signature, 2100, 0);
+    reg_write(part_address(0, REG_THRESHOLD), 2045);
+    reg_write(part_address(0, REG_FREEZE_TICKS), 0);
+    reg_write(part_address(0, REG_P_INCREMENT), 16'h3000);
+    enqueue_burst(0, signature, 3, 0);
+    idle(16);
+    if (predictor.front().parts[0].occupancy(predictor.front().parts[0].active, 0, signature).q != 2047)
+      fail("model occupancy did not saturate");
+    dequeue_burst(0, signature, 2060);
+    enqueue_burst(0, signature, 3, 0);
+
+    // p saturates into the penalty box, the bucket empties and refills
+    part_in_clear(REG_BUCKET_INTERVAL, '{20, 21, 22, 23});
+    for (int g = 1; g < GROUPS; g++) begin
+      reg_write(part_address(g, REG_THRESHOLD), 0);
+      reg_write(part_address(g, REG_FREEZE_TICKS), 0);
+      reg_write(part_address(g, REG_P_INCREMENT), 16'h7000);
+      reg_write(part_address(g, REG_BUCKET_DEPTH), 3 + g);
+    end
+    settle();
+    for (int g = 1; g < GROUPS; g++) begin
+      signature = fresh_signature(g);
+      enqueue_burst(g, signature, 40, g % 2);
+      idle(8);
+      read_checked(part_address(g, REG_TOKENS));
+      idle(200);
+      read_checked(part_address(g, REG_TOKENS));
+      reg_write(part_address(g, REG_BUCKET_DEPTH), 1);
+      idle(10);
+      read_checked(part_address(g, REG_TOKENS));
+      enqueue_burst(g, signature, 10, 0);
+    end
+
+    // dequeues that find empty bins
+    for (int g = 0; g < GROUPS; g++)
+      dequeue_burst(g, fresh_signature(g), 5);
+    idle(16);
+    for (int g = 0; g < GROUPS; g++)
+      void'(ahb_push(0, stat_address(g, STAT_UNDERFLOW), 0));
+    settle();
+    if (predictor.front().stats[1][STAT_UNDERFLOW] < 5)
+      fail("dequeues of empty bins were not counted");
+
+    // the freeze stamp wraps: a bin left alone for about 16 ticks
+    part_in_clear(REG_TICK_CYCLES, '{3, 3, 3, 3});
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_write(part_address(g, REG_FREEZE_TICKS), 5);
+      reg_write(part_address(g, REG_THRESHOLD), 0);
+      reg_write(part_address(g, REG_P_INCREMENT), 16'h1800);
+      reg_write(part_address(g, REG_BUCKET_DEPTH), 0);
+    end
+    settle();
+    for (int g = 0; g < GROUPS; g++) begin
+      signature = fresh_signature(g);
+      for (int gap = 56; gap < 76; gap += 2) begin
+        enqueue_burst(g, signature, 1, 1);
+        idle(gap);
+      end
+    end
+
+    // draw at the edge of pmin, and draw seeds at their limits
+    for (int n = 0; n < 12; n++) begin
+      if (n % 4 == 0)
+        part_in_clear(REG_DRAW_SEED, (n == 4) ? '{16'h0000, 16'hFFFF, 16'h0001, 16'h8000}
+                                              : '{16'hFFFF, 16'h0000, 16'h7FFF, 16'hACE1});
+      if (n % 4 == 0) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          reg_write(part_address(g, REG_FREEZE_TICKS), 0);
+          reg_write(part_address(g, REG_THRESHOLD), 0);
+        end
+        settle();
+      end
+      draw_edge(n % GROUPS, n % 2);
+    end
+    for (int g = 0; g < GROUPS; g++)
+      reg_write(part_address(g, REG_P_INCREMENT), 16'h0001);
+    settle();
+    for (int g = 0; g < GROUPS; g++)
+      enqueue_burst(g, fresh_signature(g), 30, 1);
+    finish($sformatf("q and p saturation, underflow, stamp wrap, %0d draw edges, bucket empty and full", draw_edges));
+  endtask
+
+  // configuration changes and swaps under traffic
+  int config_writes = 0;
+
+  task automatic config_change();
+    int g = $urandom % GROUPS;
+    int number = $urandom % 9;
+    logic [15:0] value = $urandom;
+    sfb_partition part = predictor.front().parts[g];
+    case (number)
+      REG_THRESHOLD: value = 8 + $urandom % 24;
+      REG_FREEZE_TICKS: value = $urandom % 4;
+      REG_P_INCREMENT: value = 16'h0200 + $urandom % 16'h2000;
+      REG_P_DECREMENT: value = $urandom % 16'h1000;
+      // Raise the tick and bucket periods only: a period written below the
+      // running count is outside what the document defines.
+      REG_TICK_CYCLES: value = part.tick_cycles + 1 + $urandom % 8;
+      REG_BUCKET_INTERVAL: value = part.bucket_interval + 1 + $urandom % 8;
+      REG_BUCKET_DEPTH: value = 4 + $urandom % 20;
+      default: ;
+    endcase
+    reg_write(part_address(g, number), {16'h0, value});
+    config_writes++;
+  endtask
+
+  task automatic run_config();
+    int stat_clears = 0;
+    make_flows(400);
+    part_in_clear(REG_TICK_CYCLES, '{11, 13, 9, 11});
+    reg_write(16'h008, 1500);
+    settle();
+    reg_write(16'h004, 1);
+    for (int i = 0; i < 7000; i++) begin
+      stimulus_t stimulus[GROUPS];
+      // Writes start after the first swap: until then the timer's phase is
+      // open, and each write's landing cycles would multiply with it.
+      bit settled = predictor.front().stats[0][STAT_SWAP] != 0 && predictor.candidates.size() < 8;
+      for (int g = 0; g < GROUPS; g++)
+        if ($urandom % 8 == 0)
+          stimulus[g] = '0;
+        else
+          queue_manager_event(g, 120, 50, stimulus[g]);
+      drive(stimulus);
+      if (settled && i % 150 == 75 && ahb_queue.size() == 0)
+        fork
+          config_change();
+        join_none
+      if (settled && i % 700 == 350) begin
+        void'(ahb_push(1, stat_address($urandom % GROUPS, $urandom % 7), 0));
+        stat_clears++;
+      end
+      if (i % 400 == 200)
+        void'(ahb_push(0, stat_address($urandom % GROUPS, $urandom % 7), 0));
+    end
+    idle(20);
+    finish($sformatf("%0d configuration writes and %0d statistics clears under traffic, %0d swaps (%0d requested while a scrub walked)",
+                     config_writes, stat_clears, predictor.front().stats[0][STAT_SWAP],
+                     predictor.front().parts[0].deferred_swaps));
+  endtask
+
+  // bus behaviour
+  task automatic run_ahb();
+    logic [15:0] unmapped[$] = '{16'h010, 16'h0FC, 16'h180, 16'h0FFC, 16'h1024, 16'h103C, 16'h1048, 16'h13FC,
+                                 16'h2000, 16'hFFFC};
+    logic [2:0] sizes[$] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd7};
+    int ids[$];
+
+    // single transfers to every register
+    read_all_registers();
+    for (int g = 0; g < GROUPS; g++)
+      for (int r = 0; r <= 8; r++) begin
+        if (r == REG_TICK_CYCLES || r == REG_BUCKET_INTERVAL || r == REG_DRAW_SEED)
+          continue;
+        reg_write(part_address(g, r), $urandom);
+        void'(ahb_push(0, part_address(g, r), 0));
+        settle();
+      end
+    for (int r = REG_TICK_CYCLES; r <= REG_DRAW_SEED; r++) begin
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      for (int g = 0; g < GROUPS; g++) begin
+        addresses.push_back(part_address(g, r));
+        values.push_back($urandom);
+      end
+      configure_in_clear(addresses, values);
+      read_all_registers();
+    end
+    reg_write(16'h008, 32'hA5C3_0F17);
+    reg_write(16'h000, 32'hFFFF_FFFF);
+    reg_write(16'h00C, 32'hFFFF_FFFF);
+    read_all_registers();
+
+    // unmapped addresses read zero and ignore writes
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      void'(ahb_push(0, unmapped[i], 0));
+    end
+    settle();
+    read_all_registers();
+
+    // other sizes get ERROR and do nothing
+    foreach (sizes[i]) begin
+      void'(ahb_push(1, part_address(i % GROUPS, REG_THRESHOLD), 32'h0000_0555, sizes[i]));
+      void'(ahb_push(0, part_address(i % GROUPS, REG_THRESHOLD), 0, sizes[i]));
+      void'(ahb_push(1, 16'h008, 32'h0000_0099, sizes[i]));
+      void'(ahb_push(0, 16'h000, 0, sizes[i]));
+    end
+    settle();
+    read_all_registers();
+
+    // back-to-back transfers, reads after writes to one register
+    for (int n = 0; n < 6; n++) begin
+      int g = $urandom % GROUPS;
+      void'(ahb_push(1, part_address(g, REG_P_DECREMENT), $urandom));
+      void'(ahb_push(0, part_address(g, REG_P_DECREMENT), 0));
+      void'(ahb_push(1, part_address(g, REG_P_DECREMENT), $urandom));
+      void'(ahb_push(0, part_address(g, REG_P_DECREMENT), 0));
+      void'(ahb_push(0, 16'h000, 0));
+      void'(ahb_push(1, 16'h008, $urandom));
+      void'(ahb_push(0, 16'h008, 0));
+      void'(ahb_push(0, 16'h004, 0));
+      void'(ahb_push(1, 16'h100, 0));
+      void'(ahb_push(0, unmapped[n], 0));
+      void'(ahb_push(1, part_address(g, REG_THRESHOLD), 0, 3'd1));
+      void'(ahb_push(0, part_address(g, REG_THRESHOLD), 0));
+      settle();
+    end
+
+    // statistics clear
+    make_flows(100);
+    for (int i = 0; i < 300; i++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        queue_manager_event(g, 30, 30, stimulus[g]);
+      drive(stimulus);
+    end
+    idle(20);
+    read_all_registers();
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < 8; k++)
+        void'(ahb_push(1, stat_address(g, k), $urandom));
+    settle();
+    read_all_registers();
+
+    // accesses in the first cycles after each reset
+    hresetn = 0;
+    #(MIN_RESET_NS);
+    void'(ahb_push(0, 16'h000, 0));
+    void'(ahb_push(1, part_address(2, REG_THRESHOLD), 32'h0000_0077));
+    void'(ahb_push(0, 16'h008, 0));
+    void'(ahb_push(1, part_address(2, REG_P_INCREMENT), 32'h0000_1111));
+    repeat (3) @(posedge hclk);
+    #0.7;
+    hresetn = 1;
+    settle();
+    read_all_registers();
+    if (transfers_ignored < 2)
+      fail("no transfer met the first edges after hresetn");
+
+    rst_n = 0;
+    #(MIN_RESET_NS);
+    rst_n = 1;
+    void'(ahb_push(0, 16'h008, 0));
+    void'(ahb_push(1, part_address(1, REG_THRESHOLD), 32'h0000_0066));
+    for (int n = 0; n < 8; n++)
+      void'(ahb_push(0, part_address(1, REG_THRESHOLD), 0));
+    wait_ready();
+    settle();
+    read_all_registers();
+    finish("registers, sizes, unmapped addresses, back-to-back transfers, statistics clear, first edges after resets");
+  endtask
+
+  // resets in the middle of traffic
+  task automatic traffic(int cycles, int idle_percent);
+    for (int i = 0; i < cycles; i++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        if ($urandom % 100 < idle_percent)
+          stimulus[g] = '0;
+        else
+          queue_manager_event(g, 60, 40, stimulus[g]);
+      drive(stimulus);
+    end
+  endtask
+
+  task automatic random_registers(int round);
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    addresses.push_back(part_address(round % GROUPS, REG_DRAW_SEED));
+    addresses.push_back(part_address((round + 1) % GROUPS, REG_DRAW_SEED));
+    addresses.push_back(part_address((round + 2) % GROUPS, REG_TICK_CYCLES));
+    addresses.push_back(part_address((round + 3) % GROUPS, REG_BUCKET_INTERVAL));
+    values.push_back($urandom);
+    values.push_back($urandom);
+    values.push_back($urandom % 64);
+    values.push_back($urandom % 64);
+    configure_in_clear(addresses, values);
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_write(part_address(g, REG_THRESHOLD), $urandom % 32);
+      reg_write(part_address(g, REG_P_INCREMENT), $urandom);
+      reg_write(part_address(g, REG_KEY_SEED), $urandom);
+    end
+    reg_write(16'h008, 300 + $urandom % 300);
+    reg_write(16'h004, 1);
+  endtask
+
+  task automatic traffic_through(int kind);
+    int delay = $urandom % 40;
+    fork
+      traffic(delay + 400, 5);
+      begin
+        repeat (delay + 40) @(negedge clk);
+        #($urandom % 1000 / 1000.0);
+        case (kind)
+          0: core_reset_pulse(MIN_RESET_NS);
+          1: fabric_reset_pulse(MIN_RESET_NS);
+          2: begin
+            rst_n = 0;
+            #($urandom % 5);
+            hresetn = 0;
+            #(MIN_RESET_NS);
+            hresetn = 1;
+            #($urandom % 5);
+            rst_n = 1;
+          end
+          default: begin
+            hresetn = 0;
+            #($urandom % 5);
+            rst_n = 0;
+            #(MIN_RESET_NS);
+            rst_n = 1;
+            hresetn = 1;
+          end
+        endcase
+      end
+      begin
+        repeat (delay + 30) @(negedge clk);
+        for (int n = 0; n < 6; n++)
+          void'(ahb_push($urandom % 2, part_address($urandom % GROUPS, REG_P_DECREMENT), $urandom));
+      end
+    join
+  endtask
+
+  task automatic run_reset_traffic();
+    int resets = 0;
+    make_flows(300);
+    for (int round = 0; round < 2; round++)
+      for (int kind = 0; kind < 4; kind++) begin
+        random_registers(4 * round + kind);
+        traffic(300, 3);
+        traffic_through(kind);
+        resets++;
+        settle();
+        if (!vd_ready)
+          wait_ready();
+        read_all_registers();
+      end
+    finish($sformatf("%0d resets under traffic (core, fabric, both in either order)", resets));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "same_word": run_same_word();
+      "standing": run_standing();
+      "reset_sweep": run_reset_sweep();
+      "limits": run_limits();
+      "config": run_config();
+      "ahb": run_ahb();
+      "reset_traffic": run_reset_traffic();
+      default: fail({"unknown test ", test_name});
+    endcase
+  end
+
+endmodule
