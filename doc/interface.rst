@@ -388,8 +388,9 @@ presented while ``vd_ready`` is low are ignored.
 
 At the top, ``rst_n`` is asynchronous. Its fall resets the core domain at the
 next rising edge of ``clk``. Events in flight are discarded and get no verdict,
-and ``vd_ready`` falls. After ``rst_n`` rises, ``vd_ready`` rises once every
-partition has cleared its SRAMs, a little over 128 cycles later. The core
+and ``vd_ready`` falls. If rising edge c of ``clk`` is the first to sample
+``rst_n`` high, ``vd_ready`` is high from cycle c+138, once every partition has
+cleared its SRAMs. The core
 domain's registers and statistics hold their reset values. The fabric domain is
 unaffected, except that transfers get ERROR while it sees the core in reset.
 
@@ -425,7 +426,7 @@ holds no register reads as zero, ignores a write and gets OKAY.
 While ``hresetn`` is low, HREADYOUT is high and HRESP is OKAY. An address phase
 sampled on the first or second rising edge of ``hclk`` after ``hresetn``
 rises is ignored: it gets OKAY, a read returns zero and a write has no effect.
-Later transfers are performed.
+From the third edge on, transfers are performed.
 
 After ``rst_n`` rises, the fabric side sees the core leave reset two ``clk``
 periods plus two to three ``hclk`` periods later (at most 8 ns). An address

@@ -271,3 +271,24 @@ Chains stay within one clock domain and none ends on a synchronizer's first
 stage. Each partition has four chains, and the top has one core chain and one
 fabric chain. In ``shift`` both clock ports carry 100 MHz with ``scan_en``
 high. Clock gates are ICG cells with their test enable tied to ``scan_en``.
+
+Known weaknesses
+----------------
+
+The keys of the levels of one set are successive steps of one linear
+recurrence, and a step shifts the key in the direction along which the
+Toeplitz matrix is built. Bit 7 of a level's index is therefore the exclusive
+OR of bits 6 and 0 of the previous level's index, for every signature. The
+levels are not independent, so two flows that share a bin in one level are
+more likely to share one in the next than uniform hashing gives. This was
+found by the testbench, which solves the hash for signatures with chosen bins
+and finds no solution for many choices. A key derivation that breaks the
+shift structure, such as a nonlinear mixing step, would remove it and is a
+change of the specification.
+
+One mutant of the hash, an inverted index of one level and set, survives the
+testbench. It relabels that level's bins consistently, which no port or
+register shows. The same-word bench run draws its bin patterns at random and
+falls back to a random signature when no signature gives the pattern, so only
+part of its planned same-word sequences are hit. The rehash run draws bins
+for which a signature exists.

@@ -27,9 +27,9 @@ package sfb_model_pkg;
   localparam int TIMER_SHIFT_MAX = 9;
   localparam int SHIFT_MAX = 9;
 
-  // Cycles that a partition has been ready when the first event accepted at
-  // the top reaches it. The top ports leave this open, so each run learns it.
-  localparam int LEAD_MAX = 8;
+  // cycles that a partition has been ready when the first event accepted at
+  // the top reaches it
+  localparam int READY_LEAD = 4;
 
   // partition registers
   localparam int REG_THRESHOLD = 8'h00;
@@ -196,6 +196,8 @@ package sfb_model_pkg;
     logic [6:0] scrub_word;
     logic swap_strobe;
     int deferred_swaps;
+    int requests_at_swap;
+    int clamped_takes;
     sfb_store store;
     bit shared;
     static sfb_store cleared;
@@ -234,6 +236,8 @@ package sfb_model_pkg;
       scrub_word = 0;
       swap_strobe = 0;
       deferred_swaps = 0;
+      requests_at_swap = 0;
+      clamped_takes = 0;
       if (cleared == null) begin
         cleared = new();
         foreach (cleared.words[s, l, b])
@@ -415,13 +419,15 @@ package sfb_model_pkg;
 
     // draw, bucket and time base of a ready cycle
     function void advance(bit take);
-      logic add = (bucket_count == bucket_interval);
+      logic add = (bucket_count >= bucket_interval);
       logic [16:0] sum;
       draw = draw_step(draw);
       bucket_count = add ? 16'h0 : bucket_count + 1;
       sum = 17'(tokens) - 17'(take) + 17'(add);
+      if (take && !add && sum > 17'(bucket_depth))
+        clamped_takes++;
       tokens = (sum > 17'(bucket_depth)) ? bucket_depth : sum[15:0];
-      if (tick_count == tick_cycles) begin
+      if (tick_count >= tick_cycles) begin
         tick_count = 0;
         now = now + 1;
       end else begin
@@ -484,10 +490,11 @@ package sfb_model_pkg;
       if (request && walking)
         deferred_swaps++;
       do_swap = ready && pending && !walking && !last_scrub;
-      if (!do_swap && (pending || request))
-        pending = 1;
-      else
-        pending = 0;
+      if (do_swap && request)
+        requests_at_swap++;
+
+      // a request in the swap cycle starts the next pending swap
+      pending = do_swap ? request : pending || request;
       if (do_swap) begin
         swap();
         swap_strobe = 1;
@@ -587,7 +594,6 @@ package sfb_model_pkg;
     logic [ENTRY-1:0] ready_line;
     int unsigned part_shifts;
     int unsigned timer_shifts;
-    int unsigned lead_shifts;
     int lead;
     write_record_t writes[$];
     read_record_t reads[$];
@@ -599,8 +605,7 @@ package sfb_model_pkg;
         parts[g] = new();
       part_shifts = (1 << (PART_SHIFT_MAX + 1)) - 1;
       timer_shifts = (1 << (TIMER_SHIFT_MAX + 1)) - 1;
-      lead_shifts = (1 << (LEAD_MAX + 1)) - 1;
-      lead = 0;
+      lead = READY_LEAD;
       reset();
     endfunction
 
@@ -629,8 +634,6 @@ package sfb_model_pkg;
     function bit equals(sfb_model other);
       if ({control, rehash_cycles, timer_count, top_ready, ready_line}
           != {other.control, other.rehash_cycles, other.timer_count, other.top_ready, other.ready_line})
-        return 0;
-      if (lead != other.lead && !(top_ready && parts[0].ready))
         return 0;
       if (stats != other.stats)
         return 0;
@@ -1064,7 +1067,6 @@ package sfb_model_pkg;
               end
             kept[k].part_shifts |= candidates[c].part_shifts;
             kept[k].timer_shifts |= candidates[c].timer_shifts;
-            kept[k].lead_shifts |= candidates[c].lead_shifts;
             merged = 1;
             break;
           end
@@ -1091,18 +1093,6 @@ package sfb_model_pkg;
         return 1;
       end
 
-      if (dut_ready && !candidates[0].top_ready) begin
-        sfb_model leads[$];
-        foreach (variants[v])
-          for (int l = 0; l <= LEAD_MAX; l++)
-            if (variants[v].lead_shifts[l]) begin
-              sfb_model copy = variants[v].clone();
-              copy.lead = l;
-              copy.lead_shifts = 1 << l;
-              leads.push_back(copy);
-            end
-        variants = leads;
-      end
       fork_landings(variants, m);
       foreach (variants[v]) begin
         sfb_model model = variants[v];

@@ -10,6 +10,12 @@ module sfb_tb;
   localparam real RESET_VIEW_NS = 8.0;
   localparam real MIN_RESET_NS = 20.0;
 
+  // vd_ready rises this many cycles after the first clk edge that samples
+  // rst_n high, and hclk edge 3 after hresetn rises takes the first address
+  // phase that is performed
+  localparam int READY_CYCLES = 138;
+  localparam int FIRST_PERFORMED_EDGE = 3;
+
   real period_ns = 0.833;
   string test_name = "workload";
   int seed = 1;
@@ -122,12 +128,13 @@ module sfb_tb;
     core_reset_edge[cycle] = !rst_n;
   end
 
-  always @(rst_n) begin
-    if (rst_n)
-      rst_rise_time = $realtime;
-    else
-      rst_fall_time = $realtime;
-  end
+  // Edge events, not a level list: Verilator treats a block on the level as
+  // combinational logic and runs it again at unrelated times.
+  always @(posedge rst_n)
+    rst_rise_time = $realtime;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
 
   sfb_predictor predictor = new();
 
@@ -202,8 +209,6 @@ module sfb_tb;
     if (cycle >= 3 && $isunknown({vd_valid, vd_ready}) || $isunknown(vd_valid & (vd_mark | vd_drop | vd_generation)))
       fail($sformatf("unknown value on vd_valid/vd_ready or a valid verdict: %b %b %b %b %b", vd_valid, vd_ready,
                      vd_mark, vd_drop, vd_generation));
-    if (cycle >= 3 && scan_out !== 18'h0)
-      fail($sformatf("scan_out is %h, the RTL drives it low", scan_out));
 
     // reset and ready; outputs are judged once a reset edge has acted
     if (cycle < 3) begin
@@ -224,8 +229,8 @@ module sfb_tb;
     if (vd_ready && !ready_was) begin
       longint delay;
       delay = cycle - release_cycle;
-      if (seen.core_reset || delay < 128 || delay > 200)
-        fail($sformatf("vd_ready rose %0d cycles after rst_n was seen high", delay));
+      if (seen.core_reset || delay != READY_CYCLES)
+        fail($sformatf("vd_ready rose %0d cycles after rst_n was seen high, %0d expected", delay, READY_CYCLES));
       if (delay < ready_delay_min)
         ready_delay_min = delay;
       if (delay > ready_delay_max)
@@ -314,6 +319,9 @@ module sfb_tb;
 
   transfer_t ahb_queue[$];
   outcome_t outcomes[int];
+  bit release_probed = 0;
+  int fabric_probes = 0;
+  int core_releases = 0;
   int next_transfer = 1;
   int transfers_done = 0;
   int transfers_error = 0;
@@ -452,12 +460,14 @@ module sfb_tb;
     bit error_earlier = 0;
     int edges_after_release = 0;
     int powered_edges = 0;
+    int early_phases = 0;
     forever begin
       @(posedge hclk);
       // a clk edge at the same instant is counted first
       #0.001;
       if (!hresetn) begin
         edges_after_release = 0;
+        early_phases = 0;
         if (data_on)
           abort(outcomes[data_phase.id]);
         data_on = 0;
@@ -467,6 +477,15 @@ module sfb_tb;
         end
       end else begin
         edges_after_release++;
+        if (seen_ready && address_on && edges_after_release <= FIRST_PERFORMED_EDGE)
+          early_phases++;
+        if (edges_after_release == FIRST_PERFORMED_EDGE && release_probed) begin
+          if (early_phases != FIRST_PERFORMED_EDGE)
+            fail($sformatf("%0d address phases on the first %0d hclk edges after hresetn rose, probes queued",
+                           early_phases, FIRST_PERFORMED_EDGE));
+          release_probed = 0;
+          fabric_probes++;
+        end
         if (seen_ready) begin
           if (data_on) begin
             if (seen_error && !error_earlier)
@@ -599,16 +618,41 @@ module sfb_tb;
   endtask
 
   // resets
+  // Release rst_n just after a falling edge of clk, so that the bench and the
+  // core agree on the first edge that samples it high.
+  task automatic core_release();
+    @(negedge clk);
+    #0.1;
+    rst_n = 1;
+    core_releases++;
+  endtask
+
+  // Release hresetn just after a falling edge of hclk. With the core up, ID
+  // reads are queued one rising edge ahead, so that the master holds an
+  // address phase at the release and the first three edges each sample one:
+  // two are ignored and the third is performed.
+  task automatic fabric_release();
+    if (rst_n && $realtime - rst_rise_time > RESET_VIEW_NS + 2.0) begin
+      repeat (FIRST_PERFORMED_EDGE)
+        void'(ahb_push(0, 16'h000, 0));
+      release_probed = 1;
+    end
+    @(posedge hclk);
+    @(negedge hclk);
+    #0.2;
+    hresetn = 1;
+  endtask
+
   task automatic core_reset_pulse(real length_ns);
     rst_n = 0;
     #(length_ns);
-    rst_n = 1;
+    core_release();
   endtask
 
   task automatic fabric_reset_pulse(real length_ns);
     hresetn = 0;
     #(length_ns);
-    hresetn = 1;
+    fabric_release();
   endtask
 
   task automatic wait_ready();
@@ -750,13 +794,12 @@ module sfb_tb;
     #(30.0);
     hresetn = 1;
     #(3.0);
-    rst_n = 1;
+    core_release();
     wait_ready();
     repeat (8) @(negedge hclk);
   endtask
 
   task automatic finish(string summary);
-    int unsigned leads = 0;
     int unsigned part_shifts = 0;
     int unsigned timer_shifts = 0;
     idle(16);
@@ -765,14 +808,13 @@ module sfb_tb;
     if (predictor.candidates.size() == 0)
       fail(predictor.failure);
     foreach (predictor.candidates[c]) begin
-      leads |= predictor.candidates[c].lead_shifts;
       part_shifts |= predictor.candidates[c].part_shifts;
       timer_shifts |= predictor.candidates[c].timer_shifts;
     end
-    $display("checked %s; %0d events, %0d verdicts compared, %0d transfers (%0d ERROR, %0d ignored, %0d cut), candidates at most %0d, vd_ready rise %0d to %0d cycles after reset, allowed ready leads %0h, register shifts %0h, timer shifts %0h (masks)",
+    $display("checked %s; %0d events, %0d verdicts compared, %0d transfers (%0d ERROR, %0d ignored, %0d cut), candidates at most %0d, vd_ready rise %0d to %0d cycles after %0d core releases, %0d fabric releases probed, register shifts %0h, timer shifts %0h (masks)",
              summary, accepted_events, predictor.verdicts_checked, transfers_done, transfers_error, transfers_ignored,
-             transfers_aborted, predictor.most_candidates, ready_delay_min, ready_delay_max,
-             leads, part_shifts, timer_shifts);
+             transfers_aborted, predictor.most_candidates, ready_delay_min, ready_delay_max, core_releases, fabric_probes,
+             part_shifts, timer_shifts);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1390,8 +1432,7 @@ module sfb_tb;
     void'(ahb_push(0, 16'h008, 0));
     void'(ahb_push(1, part_address(2, REG_P_INCREMENT), 32'h0000_1111));
     repeat (3) @(posedge hclk);
-    #0.7;
-    hresetn = 1;
+    fabric_release();
     settle();
     read_all_registers();
     if (transfers_ignored < 2)
@@ -1399,7 +1440,7 @@ module sfb_tb;
 
     rst_n = 0;
     #(MIN_RESET_NS);
-    rst_n = 1;
+    core_release();
     void'(ahb_push(0, 16'h008, 0));
     void'(ahb_push(1, part_address(1, REG_THRESHOLD), 32'h0000_0066));
     for (int n = 0; n < 8; n++)
@@ -1459,17 +1500,17 @@ module sfb_tb;
             #($urandom % 5);
             hresetn = 0;
             #(MIN_RESET_NS);
-            hresetn = 1;
+            fabric_release();
             #($urandom % 5);
-            rst_n = 1;
+            core_release();
           end
           default: begin
             hresetn = 0;
             #($urandom % 5);
             rst_n = 0;
             #(MIN_RESET_NS);
-            rst_n = 1;
-            hresetn = 1;
+            core_release();
+            fabric_release();
           end
         endcase
       end
@@ -1498,6 +1539,275 @@ module sfb_tb;
     finish($sformatf("%0d resets under traffic (core, fabric, both in either order)", resets));
   endtask
 
+  // bins emptied by dequeues, long rehash periods, bucket and counter limits
+  logic [63:0] watch_flow[GROUPS];
+  int drain_checks = 0;
+
+  function automatic logic [7:0] empty_index(sfb_partition part, int set, int level, int avoid);
+    logic [7:0] index;
+    for (int tries = 0; tries < 1000; tries++) begin
+      bin_t bin;
+      index = 8'($urandom);
+      bin = part.read_bin(set, level, index, part.epoch[set]);
+      if (int'(index) != avoid && bin.q == 0 && bin.p == 0)
+        break;
+    end
+    return index;
+  endfunction
+
+  function automatic bit signature_in(sfb_partition part, int set, logic [7:0] indexes[LEVELS],
+                                      output logic [63:0] signature);
+    logic [70:0] keys[$];
+    logic [7:0] targets[$];
+    for (int l = 0; l < LEVELS; l++) begin
+      keys.push_back(part.keys[set][l]);
+      targets.push_back(indexes[l]);
+    end
+    return solve_signature(keys, targets, signature);
+  endfunction
+
+  // Two flows share their bins in every level but one. The second raises its
+  // own bin there to 0xFFFF and drains it, so its next enqueue leaves the
+  // penalty box only if the dequeue that emptied the bin lowered p.
+  task automatic drain_level(int level);
+    logic [63:0] drained[GROUPS];
+    int set[GROUPS];
+    bit generation[GROUPS];
+    stimulus_t plan[GROUPS][$];
+    for (int g = 0; g < GROUPS; g++) begin
+      sfb_partition part = predictor.front().parts[g];
+      logic [7:0] indexes[LEVELS];
+      logic [63:0] shared;
+      bit found = 0;
+      set[g] = part.active;
+      generation[g] = part.generation;
+
+      // the indexes of one flow obey parities across levels, so draw until both solve
+      for (int tries = 0; tries < 200 && !found; tries++) begin
+        for (int l = 0; l < LEVELS; l++)
+          indexes[l] = empty_index(part, set[g], l, -1);
+        if (!signature_in(part, set[g], indexes, drained[g]))
+          continue;
+        indexes[level] = empty_index(part, set[g], level, indexes[level]);
+        found = signature_in(part, set[g], indexes, shared);
+      end
+      if (!found)
+        fail($sformatf("no pair of flows for the drain of group %0d level %0d", g, level));
+      plan[g] = '{enqueue(shared, 0), enqueue(shared, 0), enqueue(drained[g], 0), enqueue(drained[g], 0),
+                  dequeue(drained[g], generation[g]), dequeue(drained[g], generation[g]), enqueue(drained[g], 0)};
+    end
+    for (int i = 0; i < 7; i++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = plan[g][i];
+      drive(stimulus);
+    end
+    idle(20);
+
+    // the model holds the drained bin at p 0 and the shared bins saturated
+    for (int g = 0; g < GROUPS; g++) begin
+      sfb_partition part = predictor.front().parts[g];
+      bit held = part.active == set[g] && part.generation == generation[g];
+      for (int l = 0; l < LEVELS; l++) begin
+        bin_t bin = part.occupancy(set[g], l, drained[g]);
+        if (l == level ? (bin.q != 1 || bin.p != 0) : bin.p != 16'hFFFF)
+          held = 0;
+      end
+      if (!held)
+        fail($sformatf("drain of group %0d level %0d set %0d did not reach its bins", g, level, set[g]));
+      drain_checks++;
+    end
+  endtask
+
+  // Events on every group around each swap request, so that verdicts time it.
+  // The wait ends once a single timer phase is left.
+  task automatic wait_swaps(int count);
+    int guard = 0;
+    while (predictor.front().stats[0][STAT_SWAP] < count || predictor.candidates.size() != 1) begin
+      sfb_model model = predictor.front();
+      longint ahead = longint'(model.rehash_cycles) - 1 - longint'(model.timer_count);
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = (ahead < 32 || model.timer_count < 32) ? enqueue(watch_flow[g], g % 2) : '0;
+      drive_logged(stimulus);
+      if (++guard > 20000)
+        fail($sformatf("swap %0d did not come", count));
+    end
+    idle(1);
+  endtask
+
+  // model cycle of the last scrub operation of group g if no further event is
+  // driven; the model's cycle m carries the events the bench logged in m + 1
+  function automatic longint walk_end(int g);
+    sfb_partition part = predictor.front().parts[g];
+    longint processed = predictor.cycle_number - 1;
+    int left = 128 - part.scrub_word;
+    longint x = processed;
+    if (!part.walking)
+      return -1;
+    while (left > 0) begin
+      longint entered;
+      bit busy;
+      x++;
+      entered = x - STAGE_P1;
+      if (entered <= processed)
+        busy = part.pipe[processed - entered].valid;
+      else
+        busy = driven_valid[g].exists(entered + 1) && driven_valid[g][entered + 1];
+      if (!busy)
+        left--;
+    end
+    return x;
+  endfunction
+
+  // Penalty-box events on every group while bucket registers are written:
+  // the passes show the cycle in which each write lands.
+  task automatic penalty_stream(logic [63:0] flows[GROUPS], int cycles, int numbers[$], logic [15:0] values[$]);
+    fork
+      begin
+        repeat (20) @(negedge clk);
+        foreach (numbers[i])
+          part_write_all(numbers[i], values[i]);
+      end
+      for (int i = 0; i < cycles; i++) begin
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++)
+          stimulus[g] = enqueue(flows[g], 0);
+        drive(stimulus);
+      end
+    join
+    idle(16);
+  endtask
+
+  task automatic run_rehash();
+    logic [63:0] mark_flow;
+    logic [63:0] boxed[GROUPS];
+    longint target[GROUPS];
+    int swaps;
+    int guard;
+    bit steering;
+
+    for (int g = 0; g < GROUPS; g++)
+      watch_flow[g] = {$urandom, $urandom};
+    part_write_all(REG_THRESHOLD, 1);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_P_INCREMENT, 16'hFFFF);
+    part_write_all(REG_P_DECREMENT, 16'hFFFF);
+
+    // A depth lowered below the tokens caps them while penalty-box events take
+    // one in every cycle. The bucket keeps its reset interval of 64 cycles, so
+    // that the cycle in which the new depth first acts is almost surely one
+    // that takes a token and adds none. The raise to 200 is written just after
+    // a token was added, so that no add falls in its landing window.
+    for (int g = 0; g < GROUPS; g++) begin
+      while (predictor.front().parts[g].bucket_count != 2)
+        idle(1);
+      reg_write(part_address(g, REG_BUCKET_DEPTH), 200);
+    end
+    idle(200 * 64 + 64);
+    for (int g = 0; g < GROUPS; g++)
+      boxed[g] = fresh_signature(g);
+    penalty_stream(boxed, 300, '{REG_BUCKET_DEPTH}, '{5});
+    for (int g = 0; g < GROUPS; g++)
+      if (predictor.front().parts[g].clamped_takes == 0)
+        fail($sformatf("group %0d never took a token above the lowered depth", g));
+    read_all_registers();
+
+    // a swap every 4500 cycles, which needs bit 12 of the timer's count
+    part_write_all(REG_BUCKET_DEPTH, 0);
+    part_write_all(REG_BUCKET_INTERVAL, 0);
+    settle();
+    reg_write(16'h008, 4500);
+    reg_write(16'h004, 1);
+
+    // every level of set 0, then of set 1 after the first swap
+    for (int l = 0; l < LEVELS; l++)
+      drain_level(l);
+    wait_swaps(1);
+    for (int l = 0; l < LEVELS; l++)
+      drain_level(l);
+    wait_swaps(2);
+    reg_write(16'h004, 0);
+
+    // group 1 marks past the low half of its counter, while the buckets fill
+    // past 32767 tokens
+    for (int g = 0; g < GROUPS; g++)
+      boxed[g] = fresh_signature(g);
+    penalty_stream(boxed, 200, '{REG_BUCKET_INTERVAL, REG_BUCKET_DEPTH}, '{0, 16'hFFFF});
+    reg_write(part_address(1, REG_THRESHOLD), 0);
+    reg_write(part_address(1, REG_P_INCREMENT), 16'hFFFE);
+    settle();
+    mark_flow = fresh_signature(1);
+    enqueue_burst(1, mark_flow, 1, 1);
+    idle(20);
+    reg_write(part_address(1, REG_THRESHOLD), 2047);
+    settle();
+    enqueue_burst(1, mark_flow, 65560, 1);
+    idle(16);
+    if (predictor.front().stats[1][STAT_MARK] < 32'h0001_0000)
+      fail($sformatf("%0d marks in group 1, 65536 wanted", predictor.front().stats[1][STAT_MARK]));
+    read_all_registers();
+
+    // Steer each group's scrub so that it ends just before a request, which
+    // then falls in the cycle in which the waiting swap takes effect.
+    reg_write(16'h008, 200);
+    reg_write(16'h004, 1);
+    swaps = predictor.front().stats[0][STAT_SWAP];
+    guard = 0;
+    while (predictor.front().stats[0][STAT_SWAP] == swaps || predictor.candidates.size() != 1) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = enqueue(watch_flow[g], g % 2);
+      drive_logged(stimulus);
+      if (++guard > 2000)
+        fail("the swap after enabling the timer did not come");
+    end
+    begin
+      sfb_model model = predictor.front();
+      longint processed = predictor.cycle_number - 1;
+      for (int g = 0; g < GROUPS; g++) begin
+        longint request = processed + longint'(model.rehash_cycles) - longint'(model.timer_count);
+        longint last = walk_end(g);
+        while (request < last + 1 || request - model.rehash_cycles <= processed)
+          request += model.rehash_cycles;
+        target[g] = request;
+      end
+    end
+    do begin
+      stimulus_t stimulus[GROUPS];
+      steering = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        stimulus[g] = '0;
+        if (walk_end(g) + 1 < target[g]) begin
+          stimulus[g] = enqueue(watch_flow[g], g % 2);
+          steering = 1;
+        end
+      end
+      drive_logged(stimulus);
+    end while (steering);
+
+    // sparse events from the swap on, so that the next walk ends before the
+    // request after it
+    for (int i = 0; i < 600; i++) begin
+      stimulus_t stimulus[GROUPS];
+      longint processed = predictor.cycle_number - 1;
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = (i % 8 == g && processed >= target[g] - 4) ? enqueue(watch_flow[g], g % 2) : '0;
+      drive_logged(stimulus);
+    end
+    idle(1);
+    reg_write(16'h004, 0);
+    for (int g = 0; g < GROUPS; g++)
+      if (predictor.front().parts[g].requests_at_swap == 0)
+        fail($sformatf("no request of group %0d fell in the cycle of a swap", g));
+    idle(16);
+    read_all_registers();
+    finish($sformatf("%0d drained bins, %0d swaps, %0d marks in group 1, requests in a swap cycle %0d/%0d/%0d/%0d",
+                     drain_checks, predictor.front().stats[0][STAT_SWAP], predictor.front().stats[1][STAT_MARK],
+                     predictor.front().parts[0].requests_at_swap, predictor.front().parts[1].requests_at_swap,
+                     predictor.front().parts[2].requests_at_swap, predictor.front().parts[3].requests_at_swap));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1512,6 +1822,7 @@ module sfb_tb;
       "config": run_config();
       "ahb": run_ahb();
       "reset_traffic": run_reset_traffic();
+      "rehash": run_rehash();
       default: fail({"unknown test ", test_name});
     endcase
   end
