@@ -8,16 +8,26 @@ export QT_QPA_PLATFORM := offscreen
 PART := build/sfb_part
 PART_RTL := rtl/sfb_pkg.sv rtl/sfb_bin_ram.sv rtl/sfb_bin_pipe.sv rtl/sfb_hash.sv rtl/sfb_draw.sv \
   rtl/sfb_bucket.sv rtl/sfb_decide.sv rtl/sfb_part_regs.sv rtl/sfb_part_control.sv rtl/sfb_part.sv
-FLOW_LIB := flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/views.tcl
 PART_SDC := flow/sfb_part/func.sdc flow/sfb_part/shift.sdc
+PART_VIEW_FILES := $(PART)/views/sfb_part.lef $(PART)/views/sfb_part.v $(PART)/views/sfb_part.sdc \
+  $(PART)/views/sfb_part_slow.lib $(PART)/views/sfb_part_typical.lib $(PART)/views/sfb_part_fast.lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_POWER_VIEW := build/views/fakeregfile_128x64.lib
 
-.PHONY: synth-part floorplan-part global-place-part place-part ci-place test-ci-checks early-part ci FORCE
+.PHONY: synth-part floorplan-part global-place-part place-part cts-part global-route-part route-part \
+  final-part views-part signoff-part ci-place test-ci-checks early-part ci FORCE
 
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/floorplan.odb
 global-place-part: $(PART)/global_place.odb
 place-part: $(PART)/place.odb
-ci: ci-place test-ci-checks early-part
+cts-part: $(PART)/cts.odb
+global-route-part: $(PART)/global_route.odb
+route-part: $(PART)/route.odb
+final-part: $(PART)/final.gds $(PART)/reports/power.rpt
+views-part: $(PART_VIEW_FILES)
+
 
 # $(call stamp,files,words): hashes of the files and the words, written to $@ when changed
 define stamp
@@ -57,6 +67,75 @@ $(PART)/place.stamp: $(PART)/global_place.odb FORCE
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call run,$(PART)/logs/place.log,$(OPENROAD) flow/sfb_part/place.tcl)
 
+$(PART)/cts.stamp: $(PART)/place.odb FORCE
+	$(call stamp,$(PART)/place.odb $(FLOW_LIB) flow/lib/clock.tcl $(PART_SDC) flow/sfb_part/setup.tcl flow/sfb_part/repair.tcl \
+	  flow/sfb_part/cts.tcl)
+
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call run,$(PART)/logs/cts.log,$(OPENROAD) flow/sfb_part/cts.tcl)
+
+$(PART)/global_route.stamp: $(PART)/cts.odb FORCE
+	$(call stamp,$(PART)/cts.odb $(FLOW_LIB) $(PART_SDC) flow/sfb_part/setup.tcl flow/sfb_part/repair.tcl flow/sfb_part/global_route.tcl)
+
+$(PART)/global_route.odb: $(PART)/global_route.stamp
+	$(call run,$(PART)/logs/global_route.log,$(OPENROAD) flow/sfb_part/global_route.tcl)
+
+$(PART)/route.stamp: $(PART)/global_route.odb FORCE
+	$(call stamp,$(PART)/global_route.odb $(FLOW_LIB) $(PART_SDC) flow/sfb_part/setup.tcl flow/sfb_part/route.tcl)
+
+$(PART)/route.odb: $(PART)/route.stamp
+	$(call run,$(PART)/logs/route.log,$(OPENROAD) flow/sfb_part/route.tcl)
+
+# the ECO stage runs only while its script exists
+ifneq ($(wildcard flow/sfb_part/eco.tcl),)
+ROUTED := eco
+$(PART)/eco.stamp: $(PART)/route.odb FORCE
+	$(call stamp,$(PART)/route.odb $(FLOW_LIB) $(PART_SDC) flow/sfb_part/setup.tcl flow/sfb_part/repair.tcl flow/sfb_part/eco.tcl)
+
+$(PART)/eco.odb: $(PART)/eco.stamp
+	$(call run,$(PART)/logs/eco.log,$(OPENROAD) flow/sfb_part/eco.tcl)
+else
+ROUTED := route
+endif
+
+$(PART)/final.stamp: $(PART)/$(ROUTED).odb FORCE
+	$(call stamp,$(PART)/$(ROUTED).odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
+	  flow/sfb_part/setup.tcl flow/sfb_part/final.tcl,$(ROUTED))
+
+$(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/final.stamp
+	$(call run,$(PART)/logs/final.log,env ROUTED_STAGE=$(ROUTED) $(OPENROAD) flow/sfb_part/final.tcl)
+
+# The fakeregfile has no layout, and stays an empty cell in the GDS.
+$(PART)/final.gds: $(PART)/final.def
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(call run,$(PART)/logs/gds.log,env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=sfb_part \
+	  -rd in_def=$(PART)/final.def -rd tech_file=$(PART)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds" \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(SRAM_POWER_VIEW): flow/scripts/sram_power_view.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	tclsh flow/scripts/sram_power_view.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
+
+$(PART)/reports/power.rpt: $(PART)/final.stamp $(SRAM_POWER_VIEW) flow/sfb_part/power.tcl
+	$(call run,$(PART)/logs/power.log,$(OPENROAD) flow/sfb_part/power.tcl)
+
+# views for the top, each Liberty view in a session with its corner alone
+$(PART)/views.stamp: $(PART)/final.odb FORCE
+	$(call stamp,$(PART)/final.odb $(PART)/final.spef $(FLOW_LIB) $(PART_SDC) flow/sfb_part/setup.tcl \
+	  flow/sfb_part/views.tcl flow/sfb_part/abstract.tcl)
+
+$(PART)/views/sfb_part_%.lib: $(PART)/views.stamp
+	$(call run,$(PART)/logs/views_$*.log,env CORNER=$* $(OPENROAD) flow/sfb_part/views.tcl)
+
+$(PART)/views/sfb_part.lef $(PART)/views/sfb_part.v $(PART)/views/sfb_part.sdc &: $(PART)/views.stamp
+	$(call run,$(PART)/logs/abstract.log,$(OPENROAD) flow/sfb_part/abstract.tcl)
+
+signoff-part: final-part views-part $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_part.toml -j 8
+
 ci-place: $(PART)/global_place.odb
 	$(call run,$(PART)/logs/ci_place.log,env BLOCK=sfb_part STAGE=global_place $(OPENROAD) flow/ci_checks.tcl)
 	@tail -6 $(PART)/logs/ci_place.log
@@ -64,14 +143,12 @@ ci-place: $(PART)/global_place.odb
 early-part: $(PART)/global_place.odb
 	signoff run signoff/sfb_part.toml --early $(PART)/global_place.odb
 
-# each damaged case must fail its check with the given message
-CI_CASES := ci_unmatched_constraint=do.not.exist ci_unclocked_flop=unconstrained.endpoints \
-  ci_macro_outside=outside.the.core ci_unconnected_supply=unconnected.supply.pin
-
-test-ci-checks: $(PART)/global_place.odb
-	@for entry in $(CI_CASES); do \
-	  name=$${entry%%=*}; message=$${entry#*=}; log=$(PART)/logs/$$name.log; \
-	  if env BLOCK=sfb_part STAGE=global_place CI_CASE=tests/cases/$$name.tcl $(OPENROAD) flow/ci_checks.tcl > $$log 2>&1; then \
+# $(call expect_failures,cases,log folder,command): each case name=message damages the design by
+# tests/cases/name.tcl, and the command must then fail with the message
+define expect_failures
+	@for entry in $(1); do \
+	  name=$${entry%%=*}; message=$${entry#*=}; log=$(2)/$$name.log; \
+	  if env CI_CASE=tests/cases/$$name.tcl $(3) > $$log 2>&1; then \
 	    echo "$$name: the checks passed a damaged design"; exit 1; \
 	  elif ! grep -q "$$message" $$log; then \
 	    echo "$$name: failed without the expected message"; tail -5 $$log; exit 1; \
@@ -79,5 +156,14 @@ test-ci-checks: $(PART)/global_place.odb
 	    echo "$$name: failed as expected"; \
 	  fi; \
 	done
+endef
+
+CI_CASES := ci_unmatched_constraint=do.not.exist ci_unclocked_flop=unconstrained.endpoints \
+  ci_macro_outside=outside.the.core ci_unconnected_supply=unconnected.supply.pin
+
+test-ci-checks: $(PART)/global_place.odb
+	$(call expect_failures,$(CI_CASES),$(PART)/logs,env BLOCK=sfb_part STAGE=global_place $(OPENROAD) flow/ci_checks.tcl)
 
 include flow/sfb_top/top.mk
+include checks/checks.mk
+include flow/ci.mk

@@ -1,6 +1,13 @@
 source flow/lib/flow.tcl
+
+# settings that a block may override
+set hardened_blocks {}
+set supply_feed pins
 source flow/$::env(BLOCK)/setup.tcl
 read_libraries
+foreach block $hardened_blocks {
+  read_block_libs $block
+}
 read_db $build_dir/$::env(STAGE).odb
 
 # Both modes must name only what exists. Only func is checked for unconstrained endpoints:
@@ -14,7 +21,7 @@ if {[info exists ::env(CI_CASE)]} {
   source $::env(CI_CASE)
 }
 
-check_unconstrained_endpoints
+check_unconstrained_endpoints [untimed_blocks $hardened_blocks]
 check_macro_placement
-check_supply_pins 0
+check_supply_pins 0 $supply_feed
 puts "ci: $design passed at $::env(STAGE)"

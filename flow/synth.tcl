@@ -1,5 +1,13 @@
 yosys -import
 source flow/lib/platform.tcl
+
+# settings that a block may override
+set black_boxes {}
+set black_box_parameters {}
+set black_box_libs {}
+set parsed_macros {}
+set kept_registers {}
+set flop_types {$_DFF_P_}
 source flow/$::env(BLOCK)/setup.tcl
 file mkdir $build_dir
 
@@ -11,13 +19,22 @@ foreach pattern $dont_use {
 }
 
 # read
-foreach macro $macros {
+foreach macro [concat $macros $parsed_macros] {
   read_liberty -lib [macro_lib $macro]
 }
-foreach lib $slow_libs {
+foreach lib [concat $slow_libs $black_box_libs] {
   read_liberty -lib $lib
 }
-read_slang {*}$::env(RTL_FILES) --top $design
+set slang_args {}
+foreach box $black_boxes {
+  lappend slang_args --blackboxed-module $box
+}
+read_slang {*}$::env(RTL_FILES) {*}$slang_args --top $design
+foreach box $black_boxes {
+  foreach name $black_box_parameters {
+    setparam -unset $name t:$box
+  }
+}
 hierarchy -check -top $design
 
 # coarse synthesis
@@ -25,6 +42,9 @@ hierarchy -check -top $design
 # keeps its enable and can take a clock gate.
 yosys proc
 flatten
+foreach wire $kept_registers {
+  setattr -set keep 1 w:$wire %ci1:+\$dff\[Q\] t:\$dff %i
+}
 opt_expr
 opt_clean
 check
@@ -53,10 +73,16 @@ foreach gate [tee -q -s result.string select -list t:$gate_cell] {
 synth -top $design -run fine:check
 
 # flops keep their register names
-dfflegalize -cell {$_DFF_P_} 01
+set legal_args {}
+set flop_selection {}
+foreach type $flop_types {
+  lappend legal_args -cell $type 01
+  lappend flop_selection t:$type
+}
+dfflegalize {*}$legal_args
 opt_clean
 splitnets
-yosys rename -wire -suffix _reg t:\$_DFF_P_
+yosys rename -wire -suffix _reg {*}$flop_selection
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt -undriven -purge
 
@@ -77,9 +103,15 @@ opt_clean -purge
 # ties and output
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_[lindex $vt_tags 0] H -locell TIELOx1_ASAP7_75t_[lindex $vt_tags 0] L
 setundef -zero
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_[lindex $vt_tags 0] A Y
 opt_clean -purge
 check -assert -mapped
-tee -o $build_dir/synth_cells.txt stat {*}$liberty_args -liberty [macro_lib [lindex $macros 0]]
+set stat_args $liberty_args
+foreach macro $macros {
+  lappend stat_args -liberty [macro_lib $macro]
+}
+foreach lib $black_box_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $build_dir/synth_cells.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

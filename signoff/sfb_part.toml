@@ -6,10 +6,13 @@ synth = "build/sfb_part/synth.v"
 odb = "build/sfb_part/final.odb"
 gds = "build/sfb_part/final.gds"
 
-# the kit's model has other ports; the project's own returns X on a read that meets a write
+# The kit's model has other ports; the project's own returns X on a read that meets a write.
+# The kit has one view, which flow/scripts/sram_power_view.tcl copies without its placeholder
+# clock-pin energy, timing unchanged, so that each SRAM counts its 2.5 mW estimate in all.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"

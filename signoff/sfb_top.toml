@@ -1,4 +1,4 @@
-include = "signoff/sfb_top.limits.toml"
+include = ["signoff/sfb_top.limits.toml", "signoff/sfb_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# bump feed points, written by the power grid script and committed for sign-off
+[[rebuilt]]
+committed = "signoff/sfb_top.power.toml"
+built = "build/sfb_top/power_sources.toml"

@@ -5,8 +5,30 @@ proc check_constraints_matched {text} {
   }
 }
 
-proc check_unconstrained_endpoints {} {
-  set errors [sta::check_timing_cmd 0 0 0 0 1 0 0]
+# An output port whose every startpoint lies on an instance of an untimed cell, a view without
+# timing arcs, has no path to time. Such ports are listed and left out, and the rest are judged.
+proc check_unconstrained_endpoints {{untimed_cells {}}} {
+  set errors {}
+  set untimed {}
+  foreach item [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    set judged {}
+    foreach object [lrange $item 1 end] {
+      if {[fed_only_by $object $untimed_cells]} {
+        lappend untimed $object
+      } else {
+        lappend judged $object
+      }
+    }
+    if {[llength $judged]} {
+      lappend errors [list [lindex $item 0] {*}$judged]
+    }
+  }
+  if {[llength $untimed]} {
+    puts "check: [llength $untimed] output ports fed only by views without timing ([join $untimed_cells {, }]), not judged"
+    foreach object [lrange $untimed 0 9] {
+      puts "  $object"
+    }
+  }
   if {[llength $errors]} {
     foreach item $errors {
       puts [lindex $item 0]
@@ -16,7 +38,40 @@ proc check_unconstrained_endpoints {} {
     }
     error "[llength $errors] timing check groups failed"
   }
-  puts "check: no unconstrained endpoint"
+  if {[llength $untimed]} {
+    puts "check: no other unconstrained endpoint"
+  } else {
+    puts "check: no unconstrained endpoint"
+  }
+}
+
+proc fed_only_by {endpoint cells} {
+  if {![llength $cells]} {
+    return 0
+  }
+  set ports [get_ports -quiet $endpoint]
+  if {![llength $ports]} {
+    return 0
+  }
+  set starts [get_fanin -to $ports -startpoints_only]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    set cell [get_cells -quiet -of_objects $start]
+    if {![llength $cell] || [get_property $cell ref_name] ni $cells} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc check_ports_placed {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "port [$bterm getName] has no place"
+    }
+  }
 }
 
 proc check_macro_placement {} {
@@ -55,8 +110,8 @@ proc check_macro_placement {} {
 }
 
 # Before legalisation the cells sit off the rails, so only the fixed cells and macros are checked
-# against the grid then.
-proc check_supply_pins {legal} {
+# against the grid then. A level fed at bumps has no supply pins for the check to require.
+proc check_supply_pins {legal {feed pins}} {
   set block [ord::get_db_block]
   set misses 0
   foreach inst [$block getInsts] {
@@ -75,12 +130,17 @@ proc check_supply_pins {legal} {
   if {$misses} {
     error "$misses supply pins are not on a supply net"
   }
+  set grid_args {}
+  if {!$legal} {
+    lappend grid_args -floorplanning
+  }
+  if {$feed eq "bumps"} {
+    lappend grid_args -dont_require_terminals
+  } elseif {$feed ne "pins"} {
+    error "supply feed $feed is neither pins nor bumps"
+  }
   foreach net {VDD VSS} {
-    if {$legal} {
-      check_power_grid -net $net
-    } else {
-      check_power_grid -net $net -floorplanning
-    }
+    check_power_grid -net $net {*}$grid_args
   }
   puts "check: every supply pin is on the grid"
 }

@@ -1,5 +1,6 @@
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
+source flow/lib/views.tcl
 
 proc read_libraries {} {
   global corners vt_tags macros
@@ -39,9 +40,13 @@ proc read_constraints {sdc} {
   source $::platform_dir/setRC.tcl
 }
 
-proc load_stage {stage sdc} {
+# Hardened blocks are read from their views.
+proc load_stage {stage sdc {blocks {}}} {
   global build_dir
   read_libraries
+  foreach block $blocks {
+    read_block_libs $block
+  }
   read_db $build_dir/$stage.odb
   set_dont_use $::dont_use
   read_constraints $sdc
@@ -80,4 +85,23 @@ proc report_stage {stage} {
   sta::redirect_file_end
   puts [format "%s: wns %.1f ps, tns %.1f ps" [file tail $report] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# worst and total negative slack of setup and hold at each corner, in ps
+proc report_corner_slack {stage} {
+  global build_dir corners
+  set handle [open $build_dir/reports/${stage}_slack.rpt w]
+  puts $handle [format "%-8s %10s %10s %10s %10s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
+  foreach corner [dict keys $corners] {
+    set scene [sta::find_scene $corner]
+    set row [list $corner]
+    foreach side {max min} {
+      lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    set line [format "%-8s %10.1f %10.1f %10.1f %10.1f" {*}$row]
+    puts $handle $line
+    puts "$stage: $line"
+  }
+  close $handle
 }

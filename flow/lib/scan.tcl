@@ -11,13 +11,28 @@ proc ports_of_bus {name} {
   return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
 }
 
+proc pins_of {names} {
+  set found {}
+  foreach name $names {
+    lappend found {*}[ports_of_bus $name]
+  }
+  return $found
+}
+
+# Flops with an asynchronous clear, such as the reset synchronizers, have no scan twin and stay
+# out of the chains.
 proc swap_scan_flops {flop_cell scan_cell enable_port} {
   set block [ord::get_db_block]
   set scan_master [[ord::get_db] findMaster $scan_cell]
   set enable_net [[$block findBTerm $enable_port] getNet]
   set count 0
+  set kept 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] && [[$inst getMaster] findMTerm RESETN] ne "NULL"} {
+      incr kept
+      continue
+    }
     if {[string match DFF* $master] && $master ne $flop_cell} {
       error "[$inst getName] is a $master, which has no scan twin"
     }
@@ -39,46 +54,101 @@ proc swap_scan_flops {flop_cell scan_cell enable_port} {
     [$flop findITerm SE] connect $enable_net
     incr count
   }
-  puts "scan: $count flops swapped to $scan_cell"
+  puts "scan: $count flops swapped to $scan_cell, $kept with an asynchronous clear left out"
   return $count
 }
 
-# chains by location, each from scan_in[k] to scan_out[k]
-proc stitch_scan_chains {scan_cell chain_count order_file} {
+# The clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input ""
+    foreach name {CLK A} {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found behind [$inst getName]"
+}
+
+# Chains are given as {index clock} pairs, each from scan_in[index] to scan_out[index]. The scan
+# flops of one clock are shared among its chains in bands by height, and each band is ordered by
+# location. A chain does not end on a synchronizer's first stage, whose output is only meant to
+# settle into the second stage: a flop whose name matches first_stages moves to the chain's start.
+proc stitch_scan_chains {chains order_file {first_stages ""}} {
   set block [ord::get_db_block]
-  set flops {}
+  set by_clock {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_cell} {
+    if {[$inst findITerm SI] ne "NULL"} {
       lassign [$inst getLocation] x y
-      lappend flops [list $x $y $inst]
+      dict lappend by_clock [clock_port_of $inst] [list $x $y $inst]
     }
   }
-  set total [llength $flops]
+  set indexes_by_clock {}
+  foreach {index clock} $chains {
+    dict lappend indexes_by_clock $clock $index
+  }
   set inputs [ports_of_bus scan_in]
   set outputs [ports_of_bus scan_out]
-  set band_step [column_width]
-
-  set by_y [lsort -integer -index 1 $flops]
   set handle [open $order_file w]
-  for {set k 0} {$k < $chain_count} {incr k} {
-    set first [expr {$k * $total / $chain_count}]
-    set last [expr {($k + 1) * $total / $chain_count - 1}]
-    set band [lrange $by_y $first $last]
-    set chain [u_shaped_order $band $band_step]
 
-    set source_net [port_net [lindex $inputs $k]]
-    set parity 0
-    puts $handle "chain $k scan_in\[$k\] scan_out\[$k\] flops [llength $chain]"
-    foreach flop $chain {
-      [$flop findITerm SI] connect $source_net
-      puts $handle "[string map {\\ {}} [$flop getName]] $parity"
-      set source_net [[$flop findITerm QN] getNet]
-      set parity [expr {1 - $parity}]
+  dict for {clock indexes} $indexes_by_clock {
+    if {![dict exists $by_clock $clock]} {
+      error "no scan flop on clock $clock"
     }
-    replace_port_driver [lindex $outputs $k] $source_net
+    set by_y [lsort -integer -index 1 [dict get $by_clock $clock]]
+    set total [llength $by_y]
+    set count [llength $indexes]
+    for {set k 0} {$k < $count} {incr k} {
+      set index [lindex $indexes $k]
+      set band [lrange $by_y [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+      set chain [u_shaped_order $band [column_width]]
+      for {set turn 0} {[string match $first_stages [[lindex $chain end] getName]]} {incr turn} {
+        if {$turn == [llength $chain]} {
+          error "chain $index holds only first stages"
+        }
+        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+      }
+
+      set source_net [port_net [lindex $inputs $index]]
+      set parity 0
+      puts $handle "chain $index scan_in\[$index\] scan_out\[$index\] flops [llength $chain]"
+      foreach flop $chain {
+        [$flop findITerm SI] connect $source_net
+        puts $handle "[string map {\\ {}} [$flop getName]] $parity"
+        set source_net [[$flop findITerm QN] getNet]
+        set parity [expr {1 - $parity}]
+      }
+      replace_port_driver [lindex $outputs $index] $source_net
+      puts "scan: chain $index on $clock, [llength $chain] flops"
+    }
+    dict unset by_clock $clock
   }
   close $handle
-  puts "scan: $total flops in $chain_count chains"
+  if {[dict size $by_clock]} {
+    error "scan flops on clocks without a chain: [dict keys $by_clock]"
+  }
 }
 
 # The netlist reader leaves an input that drives nothing without a net.

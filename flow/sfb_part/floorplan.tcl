@@ -156,14 +156,6 @@ proc place_pin_column {bterms y direction} {
   return $y
 }
 
-proc pins_of {names} {
-  set found {}
-  foreach name $names {
-    lappend found {*}[ports_of_bus $name]
-  }
-  return $found
-}
-
 place_pin_column [pins_of clk] $middle 1
 set y [expr {$middle + $pin_step}]
 set y [place_pin_column [pins_of {ev_valid ev_dequeue ev_ecn ev_generation ev_signature}] $y 1]
@@ -174,11 +166,7 @@ set y [place_pin_column [pins_of {vd_valid vd_mark vd_drop vd_generation vd_read
 set y [place_pin_column [pins_of {st_enqueue st_dequeue st_pass st_mark st_drop_prob st_drop_penalty st_underflow st_swap}] [expr {$y - $group_gap}] -1]
 set y [place_pin_column [pins_of {scan_en scan_in scan_out}] [expr {$y - $group_gap}] -1]
 
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-    error "port [$bterm getName] has no place"
-  }
-}
+check_ports_placed
 
 # taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

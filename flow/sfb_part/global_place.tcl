@@ -13,9 +13,10 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_[lindex $vt_tags 0]/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_[lindex $vt_tags 0]/L
 
 # global placement
+set_routing_layers -signal M2-M5 -clock M4-M5
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains
-stitch_scan_chains $scan_cell 4 $build_dir/scan_chains.txt
+stitch_scan_chains {0 clk 1 clk 2 clk 3 clk} $build_dir/scan_chains.txt
 
 save_stage global_place

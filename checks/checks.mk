@@ -1,0 +1,99 @@
+CHECKS := build/checks
+CHECK_OPENROAD := timeout 1800 openroad -no_init -threads 2 -exit
+CHECK_STA := timeout 3600 sta -no_init -threads 2 -exit
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+.PHONY: check-floorplan check-scan check-x check-slvt check-insertion check-flat test-checks
+
+# floorplan and scan targets, of the top too once it is placed
+FLOORPLAN_LEVELS := sfb_part $(if $(wildcard $(TOP)/place.odb),sfb_top)
+
+check-floorplan: $(PART)/place.odb
+	@mkdir -p $(CHECKS)/logs
+	@failed=0; \
+	for level in $(FLOORPLAN_LEVELS); do \
+	  log=$(CHECKS)/logs/floorplan_$$level.log; \
+	  env BLOCK=$$level STAGE=place $(CHECK_OPENROAD) checks/floorplan_targets.tcl > $$log 2>&1 || failed=1; \
+	  grep "^floorplan:\|^Error" $$log || { echo "floorplan: $$level gave no result, see $$log"; failed=1; }; \
+	done; \
+	$(if $(filter sfb_top,$(FLOORPLAN_LEVELS)),,echo "floorplan: $(TOP)/place.odb does not exist yet, so the top was not checked";) \
+	exit $$failed
+
+# partition chains, and all 18 at the top once it is placed, through the placed partition's netlist
+check-scan: $(PART)/place.odb $(if $(wildcard $(TOP)/place.odb),$(CHECKS)/placed/sfb_part/layout/final.v)
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/scan_part.log,python3 checks/scan_shift.py --top sfb_part --odb $(PART)/place.odb \
+	  --chains $(PART)/scan_chains.txt --model sim/fakeregfile_128x64.sv --work $(CHECKS)/scan_part)
+	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_part.log
+ifeq ($(wildcard $(TOP)/place.odb),)
+	@echo "scan_shift: $(TOP)/place.odb does not exist yet, so the top was not shifted"
+else
+	$(call run,$(CHECKS)/logs/scan_top.log,python3 checks/scan_shift.py --top sfb_top --odb $(TOP)/place.odb \
+	  --chains $(TOP)/scan_chains.txt --block-chains $(PART)/scan_chains.txt --copies 4 \
+	  --netlist $(CHECKS)/placed/sfb_part/layout/final.v --model sim/fakeregfile_128x64.sv --clock clk --clock hclk \
+	  --work $(CHECKS)/scan_top)
+	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_top.log
+endif
+
+check-x:
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/x_after_reset.log,python3 checks/x_after_reset.py --work $(CHECKS)/x_after_reset)
+	@grep "^x_after_reset:" $(CHECKS)/logs/x_after_reset.log
+
+check-slvt: $(PART)/place.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/slvt_part.log,env DB=$(PART)/place.odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+	@grep "^slvt:" $(CHECKS)/logs/slvt_part.log
+
+# Both levels must be routed and signed first.
+check-insertion:
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/insertion.log,$(CHECK_STA) checks/insertion_delay.tcl)
+	@grep "^flat:\|^insertion:" $(CHECKS)/logs/insertion.log
+
+check-flat:
+	@mkdir -p $(CHECKS)/logs
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS)/logs/flat_$${mode}_$$corner.log; \
+	    env MODE=$$mode CORNER=$$corner $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep "^flat: .*: \|^Error" $$log || { echo "flat: $$mode $$corner gave no result, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The placed partition in the layout of a signed run, for trying the flat checks before sign-off.
+$(CHECKS)/placed/sfb_part/layout/final.v: $(PART)/place.odb checks/placed_stand_in.tcl
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/placed_stand_in.log,$(CHECK_OPENROAD) checks/placed_stand_in.tcl)
+
+# $(call expect_failure,name,message,command): the command must fail and print the message
+define expect_failure
+	@if $(3) > $(CHECKS)/logs/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; \
+	elif ! grep -q "$(2)" $(CHECKS)/logs/$(1).log; then \
+	  echo "$(1): failed without the expected message"; tail -5 $(CHECKS)/logs/$(1).log; exit 1; \
+	else \
+	  echo "$(1): failed as expected, $$(grep -m1 "$(2)" $(CHECKS)/logs/$(1).log)"; \
+	fi
+endef
+
+# each check on a bad input from tests/cases
+test-checks: $(PART)/place.odb $(CHECKS)/placed/sfb_part/layout/final.v
+	@mkdir -p $(CHECKS)/logs
+	$(call expect_failure,floorplan_sram_turned,srams: MISSED,\
+	  env BLOCK=sfb_part STAGE=place CHECK_CASE=tests/cases/floorplan_sram_turned.tcl $(CHECK_OPENROAD) checks/floorplan_targets.tcl)
+	$(call expect_failure,scan_flop_skipped,do not shift,\
+	  python3 checks/scan_shift.py --top sfb_part --odb $(PART)/place.odb --case tests/cases/scan_flop_skipped.tcl \
+	  --chains $(PART)/scan_chains.txt --model sim/fakeregfile_128x64.sv --work $(CHECKS)/scan_flop_skipped)
+	$(call expect_failure,x_reset_never_applied,unknown after reset,\
+	  python3 checks/x_after_reset.py --case tests/cases/x_reset_never_applied.args --work $(CHECKS)/x_reset_never_applied)
+	$(call expect_failure,slvt_heavy,over 35%,\
+	  env NETLIST=tests/cases/slvt_heavy.v MODULE=slvt_heavy $(CHECK_OPENROAD) checks/slvt_share.tcl)
+	$(call expect_failure,insertion_loaded_clock,over 595 ps,\
+	  env SIGNOFF_DIR=$(CHECKS)/placed FLAT_TOP=sfb_part CHECK_CASE=tests/cases/insertion_loaded_clock.tcl $(CHECK_STA) checks/insertion_delay.tcl)
+	$(call expect_failure,flat_uncertain_clock,negative setup,\
+	  env SIGNOFF_DIR=$(CHECKS)/placed FLAT_TOP=sfb_part MODE=func CORNER=slow CHECK_CASE=tests/cases/flat_uncertain_clock.tcl \
+	  $(CHECK_STA) checks/flat_timing.tcl)

@@ -1,0 +1,28 @@
+# The CI run: function checks at both levels beside the partition's flow through global
+# placement, the constraint checks of both levels, and the floorplan and scan targets.
+# Each signoff run gets its own folder, since a run empties the one it writes.
+
+SIGNOFF_CI := build/signoff
+
+.PHONY: ci function-top function-part early-top ci-floorplan test-ci-floorplan
+
+ci: function-top function-part ci-place test-ci-checks early-part early-top ci-floorplan test-ci-floorplan
+
+function-top: $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_CI)/function_top
+
+function-part: $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_part.toml --only lock,design,bench -j 2 --out $(SIGNOFF_CI)/function_part
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/sfb_top.toml --early $(TOP)/synth.v
+
+ci-floorplan: $(PART)/global_place.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/floorplan_ci.log,env BLOCK=sfb_part STAGE=global_place $(CHECK_OPENROAD) checks/floorplan_targets.tcl)
+	@grep "^floorplan:" $(CHECKS)/logs/floorplan_ci.log
+
+test-ci-floorplan: $(PART)/global_place.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call expect_failure,floorplan_sram_turned,srams: MISSED,\
+	  env BLOCK=sfb_part STAGE=global_place CHECK_CASE=tests/cases/floorplan_sram_turned.tcl $(CHECK_OPENROAD) checks/floorplan_targets.tcl)

@@ -1,0 +1,33 @@
+source flow/lib/flow.tcl
+source flow/sfb_top/setup.tcl
+set_thread_count 4
+
+set ::clock_tree_built 1
+load_stage cts flow/sfb_top/func.sdc $hardened_blocks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# global route
+# An overflow that the router cannot resolve stops the stage.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# repair
+# Setup is repaired with a margin, which legalisation and the rerouted nets take back.
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+check_placement
+global_connect
+check_supply_pins 1 $supply_feed
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_corner_slack global_route
+save_stage global_route

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow, named after its record in this folder. WNS
+and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, 10% on the SRAM's typical-only view and 25 ps of uncertainty, so
+figures on paths through an SRAM are estimates. Hold is at the fast corner.
+Placement runs use ideal clocks and estimated wire parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial-synthesis
+     - sfb_part
+     - synthesis, L = 3, 4, 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,393 (L = 3)
+   * - part-place
+     - sfb_part
+     - detailed placement
+     - +20.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,793 (52%)
+   * - top-place
+     - sfb_top
+     - detailed placement, partitions without timing
+     - +64.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,670 of own cells
+   * - part-signoff-1
+     - sfb_part
+     - GDS and a full sign-off run
+     - +9.3
+     - 0
+     - +2.8
+     - 0
+     - 0 (11,017 markers in rules that stock blocks break)
+     - 3,208 of cells, die 9,613
+   * - top-cts
+     - sfb_top
+     - clock tree and global route, partitions by their routed views
+     - +3.7
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - die 44,041
