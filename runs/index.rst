@@ -64,3 +64,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - not run
      - die 44,041
+   * - part-signoff-2
+     - sfb_part
+     - GDS and a full sign-off run, SIGNOFF OPEN
+     - -2.9
+     - -5.1
+     - +9.8
+     - 0
+     - 1 router short, 0 in the deck
+     - 3,268 of cells, 54.8%

@@ -10,9 +10,10 @@ AHB-Lite on an asynchronous 500 MHz fabric clock.
 
 ![sfb_top placed](runs/sfb_top_place.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had
-one full sign-off run, in which 23 checks passed, among them slack at both
-corners in both modes, equivalence, DRC and LVS. The top is placed, has its
+The design is **not signed off**. The partition is routed to GDS, and its
+latest sign-off run (part-signoff-2) ended SIGNOFF OPEN with 24 checks passing.
+Setup misses by 2.9 ps on two endpoints, one router short and the IR drop
+(1.07% against 0.5%) remain open. The top is placed, has its
 clock tree and is globally routed. What is still missed stands in
 `signoff/pending`. The RTL is not yet frozen.
 
@@ -24,7 +25,7 @@ view (so paths through an SRAM are estimates) and 25 ps of uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 1.2 GHz (833 ps), setup and hold at SS and FF | setup +9.3 ps, hold +2.8 ps, routed, extracted, sign-off timing | part-signoff-1 |
+| core clock, partition | 1.2 GHz (833 ps), setup and hold at SS and FF | setup -2.9 ps (2 endpoints), hold +9.8 ps, routed, extracted, sign-off timing | part-signoff-2 |
 | core clock, top | 1.2 GHz (833 ps) | setup +3.7 ps, hold +9.9 ps at global route, partitions by their views | top-cts |
 | flat timing across both levels | no violation | not yet run (the top is not routed) | |
 | throughput | at least 4.8 events/ns | 4.802 events/ns | bench `test=workload` |
@@ -34,7 +35,7 @@ view (so paths through an SRAM are estimates) and 25 ps of uncertainty.
 | spine and channels | at most 12 um | 9.072 um spine, 3.24 um channel | top-place |
 | insertion delay | at most 595 ps | 377.2 ps latest to a partition register, from the flow's report (the flat check is not yet run) | top-cts |
 | SLVT share | at most 35% | 0% of partition cells after placement | `make check-slvt` |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | not yet measured | |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 1.07% VSS, 0.51% VDD | part-signoff-2 |
 
 ## Building
 
