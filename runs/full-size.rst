@@ -1,0 +1,104 @@
+Full size
+=========
+
+The design at L = 4: eight SRAMs and eight bin pipelines in each partition, 32
+SRAMs on the die, with the level keys of *Interface and behaviour* (Hash) and
+three top core scan chains (RTL at commit 13ab29e). The partition was built
+from synthesis to GDS and signed off in the working checkout with the flow
+files as committed at commit 9670fbc; the top is recorded below as far as it
+was taken.
+
+Partition
+---------
+
+Synthesis gives 27,668 cells (27,676 before the scan swap's accounting),
+4,279 of them registers. The floorplan derives the outline at 53% from that
+netlist:
+
+.. code-block:: text
+
+   outline: cells 3680.7 um2 (4048.8 after scan), SRAMs 2247.2 um2, taps about 3565 (104.0 um2)
+   outline: 6399.9 um2 at 53% gives core 98.496 x 123.120 um, die 101.088 x 125.280 um
+   channel: 11.880 um between the SRAMs of one level, 1.080 um between pairs
+
+The first placement put the SRAM pairs flush with the core's edge and
+abutting, as at L = 3. A review of the changed plan pointed out that rows
+ending at a keep-out were up to 2.2 um from a strap of one net, which is
+where the first pass's worst drop sat. That run was stopped at global route
+(+20.2 ps after the clock tree, which also answered the review's worry about
+the loop registers crowding the channels), and the SRAM block was moved 0.54
+um in from the core's edge with the pairs 1.08 um apart, which brings every
+such row end within 1.5 um of a strap of each net. The drop fell from 0.44%
+at L = 3 to 0.37%.
+
+The first sign-off run failed on one net, an SRAM read address bit driven by
+an INVx1, at 0.329 ns of slew against 0.32 ns at SS. The timing ECO stage now
+also swaps the driver of every net over the slew limit to its LVT twin on the
+same layout, which cleared it, and the run with ``--record`` ended SIGNOFF
+PASS (28 checks passed, frozen, antenna, rebuilt, levels, faults and record
+not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L = 3 (first-pass)
+     - L = 4
+   * - setup WNS, func, SS
+     - +19.5 ps
+     - +20.9 ps
+   * - hold WNS, func, FF
+     - +10.4 ps
+     - +11.2 ps
+   * - setup WNS, shift, SS
+     - +6,720 ps
+     - +6,725 ps
+   * - clock latency, skew, clock-pin slew
+     - 234.5 ps, 30.1 ps, 43.6 ps
+     - 245.6 ps, 46.7 ps, 51.2 ps
+   * - die, utilization with the SRAMs
+     - 9,708 um2, 54.9%
+     - 12,664 um2, 54.9%
+   * - cell area, wire length, router violations
+     - 3,330 um2, 151,180 um, 0
+     - 4,342 um2, 196,121 um, 0
+   * - power at the workload (TT), of which SRAMs
+     - 27.46 mW, 15.06 mW
+     - 36.55 mW, 20.05 mW (2.5 mW each, an estimate)
+   * - static drop, worst rail
+     - 0.44%
+     - 0.37%
+   * - lines, branches, mutants killed
+     - 100%, 100%, 29 of 30
+     - 100%, 100%, 90% (5 survivors)
+
+The worst setup paths are the hash trees from the P1 signature and the
+read-modify-write loops of level 1 set 1. Five mutants survive the bench: the
+bucket's lower level bit 8 stuck at 0, the P7 row minimum bit 8 stuck at 1 in
+the penalty compare, the third history register's word compare of level 2 set
+0 stuck at 0, the swap-pending hold term stuck at 0, and one bit of the touch
+tags' reset value. They are open items for better tests.
+
+Top
+---
+
+The first placement at L = 4 read ``scan_out[17]`` against ``hclk`` (-920.7
+ps), because the constraints still named chain 17 as the fabric chain, and
+left chains 18 and 19 unconstrained. The constraints were corrected. The next
+run reached global routing, which did not converge in 100 iterations. Its
+overflow (361 on a ten-iteration try, 257 of it on M6) lay at the partitions'
+spine edges, on nets to spine registers and repeaters that placement had put
+out in the 2.16 um channel between the north and south partitions and in the
+bands far from the spine:
+
+.. code-block:: text
+
+   net2365: wire2365/A@103.032,172.8 wire2366/Y@54.216,133.11
+   net2176: u_spine.event_signature[216]_reg/D@136.89,132.3 wire2177/Y@108.108,76.41
+
+The spine cannot be widened: the east column's origin must lie on the 0.432
+um track grid and its mirrored straps on the west column's 2.7 um strap grid,
+so the partition and the spine must make a multiple of 10.8 um, and the next
+width after 6.912 um is 17.712 um, over the 12 um limit. The channel now
+takes no cells outside the spine, and M6 and M7, under a tenth used, keep
+nearly all their capacity in global routing.
