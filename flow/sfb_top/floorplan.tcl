@@ -88,11 +88,14 @@ check_macro_placement
 # Cells in the channel between a column's north and south partitions draw spine nets out over
 # the partitions on M6: the first global route at L = 4 overflowed at the partitions' edges on
 # nets to spine registers and repeaters placed out in the channel. The channel stays for
-# routing, and only the spine's part of it takes cells.
+# routing, and only the spine's part of it takes cells from global placement. The blockage is
+# soft: a hard one left repeaters that repair puts on long wires over a partition with no legal
+# site within reach (DPL-0036), so legalisation may still use the channel for those.
 foreach {south north} {u_part0 u_part1 u_part2 u_part3} {
   set lower [[$block findInst $south] getBBox]
   set upper [[$block findInst $north] getBBox]
-  odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
+  set channel_blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  $channel_blockage setSoft
 }
 
 # pins

@@ -9,10 +9,13 @@ set_wire_rc -clock -layer M5
 
 # global route
 # An overflow that the router cannot resolve stops the stage.
-# M6 and M7 carry under a tenth of their capacity, all of it over the partitions, so they keep
-# nearly all of it where the buses turn down into the spine.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+# Every bus to the north partitions climbs the 6.9 um spine past the south ones, where M3 and
+# M5 are the only vertical layers under M7. With a quarter of their tracks held back, nets
+# spilled over the partitions' edges and the M6 jogs back in overflowed (147 after ten
+# iterations, at 0.25 and 0.05). A tenth held back on M2 to M5 and none on M6 and M7 routed
+# with no overflow and 6% less wire.
+set_global_routing_layer_adjustment M2-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # repair
