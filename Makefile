@@ -160,24 +160,42 @@ CI_CASES := ci_unmatched_constraint=do.not.exist ci_unclocked_flop=unconstrained
 test-ci-checks: $(PART)/global_place.odb
 	$(call expect_failures,$(CI_CASES),$(PART)/logs,env BLOCK=sfb_part STAGE=global_place $(OPENROAD) flow/ci_checks.tcl)
 
-# hand-off views of both levels
+include flow/sfb_top/top.mk
+include checks/checks.mk
+include flow/ci.mk
+include flow/pictures.mk
+include flow/sfb_part_eco/eco.mk
+include flow/sfb_top_eco/eco.mk
+
+# hand-off views of both levels, for the frozen design and the signature-match ECO
 HANDOFF := build/handoff
-HANDOFF_PART := $(PART_VIEW_FILES) $(PART)/final.gds $(PART)/final.spef
-HANDOFF_TOP := $(TOP_VIEW_FILES) $(TOP)/final.gds $(TOP)/final.spef
+HANDOFF_FILES := sfb_part:$(PART_VIEW_FILES) $(PART)/final.gds $(PART)/final.v $(PART)/final.spef \
+  sfb_top:$(TOP_VIEW_FILES) $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
+  sfb_part_eco:$(ECO_VIEW_FILES) $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef \
+  sfb_top_eco:$(TOP_ECO_VIEW_FILES) $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.spef
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff release
 
-handoff: $(HANDOFF_PART) $(HANDOFF_TOP)
-	@mkdir -p $(HANDOFF)/sfb_part $(HANDOFF)/sfb_top
-	cp $(HANDOFF_PART) $(HANDOFF)/sfb_part/
-	cp $(HANDOFF_TOP) $(HANDOFF)/sfb_top/
-	@ls $(HANDOFF)/sfb_part $(HANDOFF)/sfb_top
+handoff: $(subst sfb_part:,,$(subst sfb_top:,,$(subst sfb_part_eco:,,$(subst sfb_top_eco:,,$(HANDOFF_FILES)))))
+	@rm -rf $(HANDOFF)
+	@folder=""; for entry in $(HANDOFF_FILES); do \
+	  case $$entry in *:*) folder=$(HANDOFF)/$${entry%%:*}; entry=$${entry#*:}; mkdir -p $$folder;; esac; \
+	  cp $$entry $$folder/; \
+	done
+	@for folder in $(HANDOFF)/*; do echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; done
+
+# release bars at each level of the ECO, the design that is released
+release:
+	signoff run signoff/sfb_part_eco.toml --release -j 8
+	signoff run signoff/sfb_top_eco.toml --release -j 8
 
 # Both levels from their sources, sign-off of each, the project's own checks on the signed
-# layouts, and the hand-off views. Each step is a make of its own, so that the top is built on
-# the partition's views once these exist. A failed step does not stop the later ones.
+# layouts, the same for the ECO, the hand-off views and the release bars. Each step is a make of
+# its own, so that the top is built on the partition's views once these exist. A failed step
+# does not stop the later ones.
 SIGNOFF_STEPS := signoff-part signoff-top check-floorplan check-scan check-x check-slvt check-insertion \
-  check-flat test-checks handoff
+  check-flat test-checks signoff-part-eco signoff-top-eco check-scan-part-eco check-scan-eco check-slvt-eco \
+  check-insertion-eco check-flat-eco handoff release
 
 signoff:
 	@failed=""; \
@@ -186,8 +204,3 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran, see each step's verdict above"
-
-include flow/sfb_top/top.mk
-include checks/checks.mk
-include flow/ci.mk
-include flow/pictures.mk

@@ -4,7 +4,8 @@ CHECK_STA := timeout 3600 sta -no_init -threads 2 -exit
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
-.PHONY: check-floorplan check-scan check-x check-slvt check-insertion check-flat test-checks
+.PHONY: check-floorplan check-scan check-x check-slvt check-insertion check-flat test-checks check-flat-eco \
+  check-insertion-eco check-slvt-eco check-scan-eco
 
 # floorplan and scan targets, of the top too once it is placed
 FLOORPLAN_LEVELS := sfb_part $(if $(wildcard $(TOP)/place.odb),sfb_top)
@@ -59,17 +60,47 @@ check-insertion:
 	$(call run,$(CHECKS)/logs/insertion.log,$(CHECK_STA) checks/insertion_delay.tcl)
 	@grep "^flat:\|^insertion:" $(CHECKS)/logs/insertion.log
 
-check-flat:
+# $(call flat_timing,run suffix): every mode at each corner on the signed runs of both levels
+define flat_timing
 	@mkdir -p $(CHECKS)/logs
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    log=$(CHECKS)/logs/flat_$${mode}_$$corner.log; \
-	    env MODE=$$mode CORNER=$$corner $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    log=$(CHECKS)/logs/flat$(1)_$${mode}_$$corner.log; \
+	    env RUN_SUFFIX=$(1) MODE=$$mode CORNER=$$corner $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep "^flat: .*: \|^Error" $$log || { echo "flat: $$mode $$corner gave no result, see $$log"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed
+endef
+
+check-flat:
+	$(call flat_timing,)
+
+# the same on the signature-match ECO's signed runs, sfb_top_eco and sfb_part_eco
+check-flat-eco:
+	$(call flat_timing,_eco)
+
+check-insertion-eco:
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/insertion_eco.log,env RUN_SUFFIX=_eco $(CHECK_STA) checks/insertion_delay.tcl)
+	@grep "^flat:\|^insertion:" $(CHECKS)/logs/insertion_eco.log
+
+check-slvt-eco: build/sfb_part_eco/final.odb build/sfb_top_eco/final.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/slvt_part_eco.log,env DB=build/sfb_part_eco/final.odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+	@grep "^slvt:" $(CHECKS)/logs/slvt_part_eco.log
+	$(call run,$(CHECKS)/logs/slvt_top_eco.log,env DB=build/sfb_top_eco/final.odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+	@grep "^slvt:" $(CHECKS)/logs/slvt_top_eco.log
+
+# the top's chains through the ECO partition's routed netlist, whose chains are longer
+check-scan-eco: build/sfb_part_eco/final.odb build/sfb_top_eco/final.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/scan_top_eco.log,python3 checks/scan_shift.py --top sfb_top --odb build/sfb_top_eco/final.odb \
+	  --chains $(TOP)/scan_chains.txt --block-chains build/sfb_part_eco/scan_chains.txt --copies 4 \
+	  --netlist build/sfb_part_eco/final.v --model sim/fakeregfile_128x64.sv --clock clk --clock hclk \
+	  --work $(CHECKS)/scan_top_eco)
+	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_top_eco.log
 
 # The placed partition in the layout of a signed run, for trying the flat checks before sign-off.
 $(CHECKS)/placed/sfb_part/layout/final.v: $(PART)/place.odb checks/placed_stand_in.tcl

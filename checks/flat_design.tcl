@@ -6,8 +6,11 @@ set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "sfb_top"}]
 set hardened_blocks {sfb_part}
 set corner_tags {slow SS fast FF}
 
+# The ECO's runs are named after the level with a suffix (sfb_top_eco, sfb_part_eco).
+set run_suffix [expr {[info exists ::env(RUN_SUFFIX)] ? $::env(RUN_SUFFIX) : ""}]
+
 proc level_file {name path} {
-  set file $::signoff_dir/$name/$path
+  set file $::signoff_dir/$name$::run_suffix/$path
   if {![file isfile $file]} {
     error "missing $file"
   }
@@ -83,7 +86,7 @@ proc read_flat_design {corner} {
       incr copies
     }
   }
-  puts "flat: $top with $copies hardened copies at the $corner corner"
+  puts "flat: $top$run_suffix with $copies hardened copies at the $corner corner"
 }
 
 # Every driver of a loaded net must carry parasitics, or a path name in a SPEF has missed its net.

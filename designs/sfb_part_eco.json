@@ -1,0 +1,85 @@
+{
+  "top": "sfb_part",
+  "files": [
+    "build/eco/src/rtl/sfb_pkg.sv",
+    "build/eco/src/rtl/sfb_bin_ram.sv",
+    "build/eco/src/rtl/sfb_bin_pipe.sv",
+    "build/eco/src/rtl/sfb_hash.sv",
+    "build/eco/src/rtl/sfb_draw.sv",
+    "build/eco/src/rtl/sfb_bucket.sv",
+    "build/eco/src/rtl/sfb_decide.sv",
+    "build/eco/src/rtl/sfb_match.sv",
+    "build/eco/src/rtl/sfb_part_regs.sv",
+    "build/eco/src/rtl/sfb_part_control.sv",
+    "build/eco/src/rtl/sfb_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sfb_tb",
+    "files": [
+      "build/eco/src/rtl/sfb_reset_sync.sv",
+      "build/eco/src/rtl/sfb_sync.sv",
+      "build/eco/src/rtl/sfb_spine_group.sv",
+      "build/eco/src/rtl/sfb_spine.sv",
+      "build/eco/src/rtl/sfb_rehash_timer.sv",
+      "build/eco/src/rtl/sfb_stat_counter.sv",
+      "build/eco/src/rtl/sfb_stats.sv",
+      "build/eco/src/rtl/sfb_ahb_slave.sv",
+      "build/eco/src/rtl/sfb_reg_block.sv",
+      "build/eco/src/rtl/sfb_top.sv",
+      "build/eco/src/model/sfb_model_pkg.sv",
+      "build/eco/src/tb/sfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_word",
+      "+test=standing",
+      "+test=reset_sweep",
+      "+test=limits",
+      "+test=config",
+      "+test=ahb",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_traffic +seed=2",
+      "+test=config +seed=3",
+      "+test=same_word +seed=4",
+      "+test=rehash_stall"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/model/sfb_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sfb_part/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

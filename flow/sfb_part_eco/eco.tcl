@@ -1,0 +1,639 @@
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock.tcl
+source flow/sfb_part_eco/setup.tcl
+source flow/sfb_part/repair.tcl
+set frozen_dir build/sfb_part
+set ::clock_tree_built 1
+
+read_libraries
+read_db $frozen_dir/final.odb
+set_dont_use $dont_use
+read_constraints flow/sfb_part/func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+# frozen layout
+# Every cell of the signed partition keeps its place. Its status is kept here, set to LOCKED
+# around each legalisation, and given back before the database is written.
+remove_fillers
+set frozen_status {}
+foreach inst [$block getInsts] {
+  dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  dict set frozen_nets [$net getName] 1
+}
+global_route -start_incremental
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc frozen_inst {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the frozen partition"
+  }
+  return $inst
+}
+
+proc new_inst {master_name name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] [escaped $name]]
+  if {$net eq "NULL"} {
+    error "eco: cannot create net $name"
+  }
+  return $net
+}
+
+# Frozen nets that gain or lose a pin lose their wires before routing.
+set touched_nets {}
+proc touch {net} {
+  global touched_nets frozen_nets
+  if {[dict exists $frozen_nets [$net getName]]} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  touch $net
+  $iterm connect $net
+}
+
+# A cell of the ECO starts beside the frozen pin that it serves.
+proc place_near {inst iterm} {
+  lassign [iterm_centre $iterm] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# true-polarity copy of a frozen register's output
+# The frozen flops give QN only. An inverter beside the register restores the value and keeps
+# the new loads off the register's own net.
+proc tap {register net_name} {
+  global tap_cell_name
+  set source [frozen_inst $register]
+  set output [$source findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    error "eco: $register has no output net"
+  }
+  set inverter [new_inst $tap_cell_name eco_match_tap_[string map {. _} $register]]
+  connect_pin $inverter A [$output getNet]
+  set net [new_net $net_name]
+  connect_pin $inverter Y $net
+  place_near $inverter $output
+  return $net
+}
+
+# new cells
+set tap_cell_name INVx2_ASAP7_75t_R
+set and_cell AND2x2_ASAP7_75t_R
+set or_cell OR2x2_ASAP7_75t_R
+set nand_cell NAND2x1_ASAP7_75t_R
+set inverter_cell INVx1_ASAP7_75t_R
+set buffer_cell BUFx2_ASAP7_75t_R
+
+# module netlist
+set match_dir $build_dir/sfb_match
+set lines [split [string trim [exec python3 flow/scripts/module_cells.py $match_dir/synth.json sfb_match]] "\n"]
+set port_nets {}
+set cells {}
+foreach line $lines {
+  switch [lindex $line 0] {
+    port {
+      lassign $line kind port direction net
+      dict set port_nets $port [list $direction $net]
+    }
+    cell {
+      lappend cells [lrange $line 1 end]
+    }
+    default {
+      error "eco: unparsed line from module_cells.py: $line"
+    }
+  }
+}
+puts "eco: sfb_match has [llength $cells] cells and [dict size $port_nets] port bits"
+
+# sources of the module's inputs
+# Each input is a frozen register's output, per eco/signature_match.map. The clock and the
+# scan enable are joined after placement.
+proc input_register {port} {
+  regexp {^([a-z_0-9]+)(\[\d+\])?$} $port -> base index
+  switch -glob $base {
+    p1_signature {return "u_hash.signature${index}_reg"}
+    access_* {return "u_regs.$base${index}_reg"}
+    p2_enqueue - p2_dequeue - reset_q {return "u_control.${base}_reg"}
+  }
+  error "eco: no source for the input $port"
+}
+
+set match_nets {}
+set clock_sinks {}
+set enable_pins {}
+dict for {port entry} $port_nets {
+  lassign $entry direction net_name
+  if {$port eq "clk" || $port eq "scan_en"} {
+    continue
+  }
+  if {$direction eq "input"} {
+    dict set match_nets $net_name [tap [input_register $port] u_match.$port]
+  }
+}
+proc match_net {name} {
+  global match_nets
+  if {![dict exists $match_nets $name]} {
+    dict set match_nets $name [new_net u_match.$name]
+  }
+  return [dict get $match_nets $name]
+}
+
+set scan_en_net [new_net u_match.scan_en]
+set new_flops {}
+set new_gates {}
+set clock_port_net [lindex [dict get $port_nets clk] 1]
+set enable_port_net [lindex [dict get $port_nets scan_en] 1]
+foreach cell $cells {
+  lassign $cell name master pins
+  if {$master eq $flop_cell} {
+    set master $scan_cell
+  }
+  set inst [new_inst $master u_match.$name]
+  foreach {pin net_name} $pins {
+    if {$net_name eq $clock_port_net} {
+      lappend clock_sinks [$inst findITerm $pin]
+    } elseif {$net_name eq $enable_port_net} {
+      connect_pin $inst $pin $scan_en_net
+    } else {
+      connect_pin $inst $pin [match_net $net_name]
+    }
+  }
+  if {$master eq $scan_cell} {
+    connect_pin $inst SE $scan_en_net
+    lappend new_flops $inst
+  } elseif {$master eq $gate_cell} {
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+    lappend new_gates $inst
+  }
+}
+foreach port {p1_match p6_match_enqueue p6_match_dequeue p7_match_enqueue} {
+  set $port [match_net [lindex [dict get $port_nets $port] 1]]
+}
+puts "eco: [llength $new_flops] scan flops, [llength $new_gates] clock gates, [llength $clock_sinks] clock sinks on the tree"
+
+# gates on frozen register inputs
+# Each gate takes the register's present input net and drives a new net into its D pin.
+proc gate_input {register cell inputs name} {
+  set inst [frozen_inst $register]
+  set d [$inst findITerm D]
+  set present [$d getNet]
+  set gate [new_inst $cell $name]
+  connect_pin $gate A $present
+  connect_pin $gate B [lindex $inputs 0]
+  set net [new_net ${name}_out]
+  connect_pin $gate Y $net
+  connect_pin $inst D $net
+  place_near $gate $d
+  return $gate
+}
+
+proc inverted {net name near} {
+  global inverter_cell
+  set inverter [new_inst $inverter_cell $name]
+  connect_pin $inverter A $net
+  set output [new_net ${name}_out]
+  connect_pin $inverter Y $output
+  place_near $inverter $near
+  return $output
+}
+
+# p2 touch tags: D & ~(p1_valid & p1_match), one NAND for both bits
+set valid [tap u_control.p1_valid_reg eco_match_p1_valid]
+set touch_nand [new_inst $nand_cell eco_match_touch_nand]
+connect_pin $touch_nand A $valid
+connect_pin $touch_nand B $p1_match
+set no_match [new_net eco_match_touch_nand_out]
+connect_pin $touch_nand Y $no_match
+place_near $touch_nand [[frozen_inst u_control.p2_touch\[0\]_reg] findITerm D]
+foreach bit {0 1} {
+  gate_input u_control.p2_touch\[$bit\]_reg $and_cell [list $no_match] eco_match_p2_touch_$bit
+}
+
+# p7 tags: a matched event leaves the decision at P7
+set near [[frozen_inst u_decide.p7_enqueue_reg] findITerm D]
+gate_input u_decide.p7_enqueue_reg $and_cell [list [inverted $p6_match_enqueue eco_match_p6_enqueue_n $near]] \
+  eco_match_p7_enqueue
+set near [[frozen_inst u_decide.p7_underflow_reg] findITerm D]
+gate_input u_decide.p7_underflow_reg $and_cell [list [inverted $p6_match_dequeue eco_match_p6_dequeue_n $near]] \
+  eco_match_p7_underflow
+
+# p8 strobes: a matched enqueue is a valid pass
+foreach register {vd_valid st_enqueue st_pass} {
+  gate_input u_decide.${register}_reg $or_cell [list $p7_match_enqueue] eco_match_$register
+}
+
+# read data
+for {set bit 0} {$bit < 16} {incr bit} {
+  gate_input u_regs.cfg_rdata\[$bit\]_reg $or_cell [list [match_net [lindex [dict get $port_nets match_read_data\[$bit\]] 1]]] \
+    eco_match_cfg_rdata_$bit
+}
+
+# placement
+# The module's cells start at the middle of its taps, and global placement moves only them,
+# with every frozen cell and the taps and gates beside their registers held. Legalisation
+# then moves only new cells.
+proc hold_frozen {status} {
+  global frozen_status
+  set block [ord::get_db_block]
+  dict for {name original} $frozen_status {
+    [$block findInst $name] setPlacementStatus [expr {$status eq "original" ? $original : $status}]
+  }
+}
+
+set xs {}
+set ys {}
+set beside {}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]] && [$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend beside $inst
+  }
+}
+set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+  }
+}
+hold_frozen LOCKED
+foreach inst $beside {
+  $inst setPlacementStatus LOCKED
+}
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_placement -skip_io -skip_initial_place -density 0.7 -pad_left 1 -pad_right 1
+foreach inst $beside {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
+# clock
+# The frozen tree's ungated nets are those whose path up to the clock port runs through
+# buffers alone. Registers of the module hang on the nearest of its leaves, at most three new
+# loads to a net. A clock gate drives its registers directly as an ICGx5, which puts them about
+# one buffer level after the gate, so it hangs on a net one level above the leaves where one
+# lies within 30 um, and on a leaf otherwise.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![dict exists $frozen_nets [$net getName]] || ![ungated $net]} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+      incr sinks
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || $sinks == 0} {
+    continue
+  }
+  lappend leaves [list $net {*}[iterm_centre $driver]]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_driver [net_driver $parent]
+  if {$parent_driver ne ""} {
+    dict set branches [$parent getName] [list $parent {*}[iterm_centre $parent_driver]]
+  }
+}
+puts "clock: [llength $leaves] ungated leaves and [dict size $branches] nets above them"
+
+set per_net 3
+set new_loads {}
+set clock_distances {}
+proc hang_sink {sink choices} {
+  global per_net new_loads clock_distances dbu
+  lassign [iterm_centre $sink] x y
+  set best ""
+  foreach candidate [lindex $choices 0] {
+    lassign $candidate net net_x net_y
+    if {[dict exists $new_loads [$net getName]] && [dict get $new_loads [$net getName]] >= $per_net} {
+      continue
+    }
+    set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    if {[llength $choices] > 1} {
+      return [hang_sink $sink [lrange $choices 1 end]]
+    }
+    error "eco: no clock net left for [iterm_name $sink]"
+  }
+  lassign $best net distance
+  connect_pin [$sink getInst] [[$sink getMTerm] getName] $net
+  dict incr new_loads [$net getName]
+  lappend clock_distances [expr {$distance / double($dbu)}]
+}
+
+set branch_reach 30
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_[lindex $vt_tags 0]]
+foreach sink $clock_sinks {
+  if {[[[$sink getInst] getMaster] getName] eq $gate_cell} {
+    [$sink getInst] swapMaster $strong_gate
+    lassign [iterm_centre $sink] x y
+    set near {}
+    foreach branch [dict values $branches] {
+      if {abs($x - [lindex $branch 1]) + abs($y - [lindex $branch 2]) < $branch_reach * $dbu} {
+        lappend near $branch
+      }
+    }
+    hang_sink $sink [list $near $leaves]
+  } else {
+    hang_sink $sink [list $leaves]
+  }
+}
+puts [format "clock: %d sinks on %d nets, %.1f um from the driver on average, at most %.1f um" \
+  [llength $clock_sinks] [dict size $new_loads] [expr {[tcl::mathop::+ {*}$clock_distances] / [llength $clock_distances]}] \
+  [tcl::mathfunc::max {*}$clock_distances]]
+
+# scan enable
+# The module's scan enable comes from a buffer on the nearest frozen scan-enable net, and
+# repair builds its tree.
+set enable_source ""
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]] || [$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$enable_source eq "" || $distance < [lindex $enable_source 1]} {
+    set enable_source [list [[$inst findITerm SE] getNet] $distance [$inst findITerm SE]]
+  }
+}
+set enable_buffer [new_inst $buffer_cell eco_match_scan_en_buffer]
+connect_pin $enable_buffer A [lindex $enable_source 0]
+connect_pin $enable_buffer Y $scan_en_net
+place_near $enable_buffer [lindex $enable_source 2]
+
+# scan chains
+# The module's flops are shared among the four chains, and each share is put at the end of its
+# chain, just ahead of the scan output's port buffer. The order file lists the frozen chain and
+# then the share.
+set handle [open $frozen_dir/scan_chains.txt]
+set chains {}
+set index -1
+foreach line [split [string trim [read $handle]] "\n"] {
+  if {[regexp {^chain (\d+) } $line -> index]} {
+    dict set chains $index {}
+  } else {
+    dict lappend chains $index $line
+  }
+}
+close $handle
+
+# Flops of one clock net stay together in a chain, so that a link between two clock nets,
+# which may need a hold buffer in the shift mode, comes only once for each net.
+set groups {}
+foreach flop $new_flops {
+  dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set group_order {}
+dict for {name flops} $groups {
+  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+  lappend group_order [list $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set by_group {}
+foreach entry [lsort -integer -index 1 $group_order] {
+  set places {}
+  foreach flop [dict get $groups [lindex $entry 0]] {
+    lappend places [list {*}[$flop getLocation] $flop]
+  }
+  foreach place [lsort -integer -index 1 [lsort -integer -index 0 $places]] {
+    lappend by_group [lindex $place 2]
+  }
+}
+set total [llength $by_group]
+set count [dict size $chains]
+set outputs [ports_of_bus scan_out]
+set ends {}
+foreach index [dict keys $chains] {
+  set port_net [[lindex $outputs $index] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} {
+    error "eco: scan_out\[$index\] has no port buffer"
+  }
+  lappend ends [list $index [lindex [$buffer getLocation] 1] [$buffer findITerm A]]
+}
+set handle [open $build_dir/scan_chains.txt w]
+set band_index 0
+foreach end [lsort -integer -index 1 $ends] {
+  lassign $end index y buffer_input
+  set order [lrange $by_group [expr {$band_index * $total / $count}] [expr {($band_index + 1) * $total / $count - 1}]]
+  incr band_index
+  set frozen_order [dict get $chains $index]
+  set parity [expr {1 - [lindex [lindex $frozen_order end] 1]}]
+  set length [expr {[llength $frozen_order] + [llength $order]}]
+  puts $handle "chain $index scan_in\[$index\] scan_out\[$index\] flops $length"
+  puts $handle [join $frozen_order "\n"]
+  # The chain enters the module's flops through a buffer of its own, so that a hold repair on
+  # the link leaves the frozen net as it is.
+  set link [new_inst $buffer_cell eco_match_scan_link_$index]
+  connect_pin $link A [$buffer_input getNet]
+  set source_net [new_net eco_match_scan_link_${index}_out]
+  connect_pin $link Y $source_net
+  place_near $link [[lindex $order 0] findITerm SI]
+  foreach flop $order {
+    connect_pin $flop SI $source_net
+    puts $handle "[string map {\\ {}} [$flop getName]] $parity"
+    set source_net [[$flop findITerm QN] getNet]
+    set parity [expr {1 - $parity}]
+  }
+  connect_pin [$buffer_input getInst] A $source_net
+  puts "scan: chain $index, [llength $frozen_order] frozen and [llength $order] new flops"
+}
+close $handle
+
+# repair of the new nets
+# Frozen cells and nets are dont_touch, so only the ECO's own nets are buffered and only its
+# own cells sized. The scan enable is repaired with the mode's case analysis lifted.
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $frozen_nets [$net getName]]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
+set_wire_rc -clock -layer M5
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_constraints flow/sfb_part/func.sdc
+set_wire_rc -clock -layer M5
+hold_frozen LOCKED
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+
+# shift-mode hold
+# The functional mode holds scan_en low, which leaves the new links into SI untimed.
+read_constraints flow/sfb_part/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+read_constraints flow/sfb_part/func.sdc
+set_wire_rc -clock -layer M5
+detailed_placement
+hold_frozen original
+check_placement
+
+# clock arrivals and slack before routing
+estimate_parasitics -placement
+report_clock_arrivals clk {slow fast}
+foreach corner {slow fast} {
+  set times [lmap flop $new_flops {rise_arrival [get_pins [$flop getName]/CLK] $corner}]
+  puts [format "clock %s: the module's registers %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]]
+}
+report_corner_slack eco_placed
+report_stage eco_placed
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# names
+# Repair buffers and their nets take the ECO's prefix, so that every added object is found
+# by name.
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen_status $name] && ![string match u_match.* $name] && ![string match eco_match_* $name]} {
+    $inst rename eco_match_repair_$added
+    incr added
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $frozen_nets $name] && ![string match u_match.* $name] && ![string match eco_match_* $name]} {
+    $net rename eco_match_net_$added
+    incr added
+  }
+}
+
+# global route
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched_nets] frozen nets changed pins and lose their wires"
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+write_db $build_dir/eco_placed.odb
+
+# detailed route
+# Nets named in the router's violations lose their wires and are routed again, as in the
+# frozen flow.
+proc violation_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set drc_report $build_dir/reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set nets [violation_nets $drc_report]
+if {[llength $nets]} {
+  puts "route: rerouting [llength $nets] nets of the router's violations: $nets"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  puts "route: [llength [violation_nets $drc_report]] nets in violations after the second pass"
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+
+# fill
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement
+global_connect
+if {![design_is_routed]} {
+  error "eco: the partition has unrouted nets"
+}
+save_stage eco
