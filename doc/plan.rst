@@ -156,8 +156,8 @@ fall between the two pairs of their row, and the P8 minimum of the two rows
 sits at the middle of the east edge. The channel
 holds both pipelines' P3 to P6 registers, which end the SRAMs' 128 data pins
 each. Sized for the read-data registers at 30% density, since the forwarding
-registers crowd in beside them, and with a 1.08 um keep-out on each side, it is
-11.664 um wide.
+registers crowd in beside them, and with a 1.08 um keep-out on each side, it
+needs 11.664 um. It is 11.880 um wide, for the reason given in Power.
 The hash unit and configuration registers sit in the central band, and the P8
 logic and all pins at the middle of the east edge, which faces the spine. Pins
 alternate between M4 and M2 on their tracks, with ``clk`` at the middle.

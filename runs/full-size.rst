@@ -102,3 +102,28 @@ so the partition and the spine must make a multiple of 10.8 um, and the next
 width after 6.912 um is 17.712 um, over the 12 um limit. The channel now
 takes no cells outside the spine, and M6 and M7, under a tenth used, keep
 nearly all their capacity in global routing.
+
+The channel blockage was hard at first. Placement then stopped in
+legalisation (DPL-0036) on two repeaters that repair had put on long wires
+over a partition, with no legal site within reach. The blockage is now soft,
+so global placement keeps out of the channel and legalisation may still use
+it.
+
+Global routing from the same clock tree then still overflowed beside the
+south partitions, where every bus to the north partitions climbs the spine.
+A ten-iteration trial gave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6              532951         27999            5.25%             2 /  1 / 138
+   Total          2376714        281853           11.86%             3 /  4 / 147
+
+The 118 worst gcells held 4 routes on 3 tracks of M6, over the partitions'
+edges 1 to 6 um from the spine and 30 to 60 um up the die. The spine's only
+vertical layers under M7 are M3 and M5, and the global router held back a
+quarter of their tracks. Nets spilled over the partitions on M7 and came back
+into the spine on M6. With a tenth held back on M2 to M5 and none on M6 and M7
+the same trial routed with no overflow and 6% less wire (178,183 um against
+189,360 um), once the router had dropped the wide-spacing rule of three clock
+nets in the spine.
