@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=same_word",
-      "+test=standing",
+      "+test=standing,bucket_deep,penalty_edge,swap_forward,clear_residue",
       "+test=reset_sweep",
       "+test=limits",
       "+test=config",
@@ -58,7 +58,7 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
       "+test=config +seed=3",
-      "+test=same_word +seed=4",
+      "+test=match",
       "+test=rehash_stall"
     ]
   },

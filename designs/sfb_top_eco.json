@@ -61,14 +61,14 @@
     "plusargs": [
       "+test=workload",
       "+test=same_word",
-      "+test=standing",
+      "+test=standing,bucket_deep,penalty_edge,swap_forward,clear_residue",
       "+test=reset_sweep",
       "+test=limits",
       "+test=config",
       "+test=ahb",
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
-      "+test=same_word +seed=4",
+      "+test=match",
       "+test=rehash",
       "+test=rehash_stall"
     ]

@@ -947,6 +947,27 @@ module sfb_tb;
     repeat (8) @(negedge hclk);
   endtask
 
+  // A run may chain tests, named in +test= and separated by commas. Each test
+  // but the last hands the bench on to the next after its summary.
+  string chained_tests[$];
+  bit tests_split = 0;
+
+  function automatic bit next_test();
+    if (!tests_split) begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          chained_tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      tests_split = 1;
+    end
+    if (chained_tests.size() == 0)
+      return 0;
+    test_name = chained_tests.pop_front();
+    return 1;
+  endfunction
+
   task automatic finish(string summary);
     int unsigned part_shifts = 0;
     int unsigned timer_shifts = 0;
@@ -965,6 +986,10 @@ module sfb_tb;
              part_shifts, timer_shifts, spacing_pairs,
              (spacing_pairs == 0) ? "" : $sformatf(" (least margin over REHASH_CYCLES %0d cycles)", spacing_slack),
              key_set_checks, INDEX_BITS, key_set_ranked.num());
+    if (chained_tests.size() != 0) begin
+      checking = 1;
+      return;
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2160,6 +2185,238 @@ module sfb_tb;
                      predictor.front().parts[2].requests_at_walk_end, predictor.front().parts[3].requests_at_walk_end));
   endtask
 
+  // A bucket deeper than 256 fills, then a penalty-box flow takes a token in
+  // every cycle, half of them cycles that add none. Both bucket registers are
+  // written while the partitions clear, so that no token count hangs on the
+  // cycle in which a write lands, and that leaves room for two groups a round.
+  task automatic run_bucket_deep();
+    localparam int DEPTH = 300;
+    localparam int STREAM = 200;
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      logic [63:0] boxed[GROUPS];
+      for (int g = 2 * round; g < 2 * round + 2; g++) begin
+        addresses.push_back(part_address(g, REG_BUCKET_INTERVAL));
+        values.push_back(1);
+        addresses.push_back(part_address(g, REG_BUCKET_DEPTH));
+        values.push_back(DEPTH);
+      end
+      configure_in_clear(addresses, values);
+      part_write_all(REG_THRESHOLD, 0);
+      part_write_all(REG_FREEZE_TICKS, 0);
+      part_write_all(REG_P_INCREMENT, 16'hFFFF);
+      settle();
+      idle(2 * DEPTH);
+      for (int g = 2 * round; g < 2 * round + 2; g++) begin
+        if (predictor.front().parts[g].tokens != DEPTH)
+          fail($sformatf("group %0d: model bucket holds %0d tokens, %0d planned", g,
+                         predictor.front().parts[g].tokens, DEPTH));
+        void'(ahb_push(0, part_address(g, REG_TOKENS), 0));
+        boxed[g] = fresh_signature(g);
+      end
+      settle();
+
+      for (int i = 0; i < STREAM; i++) begin
+        stimulus_t stimulus[GROUPS];
+        foreach (stimulus[g])
+          stimulus[g] = (g / 2 == round) ? enqueue(boxed[g], 0) : '0;
+        drive(stimulus);
+      end
+      idle(16);
+      for (int g = 2 * round; g < 2 * round + 2; g++)
+        void'(ahb_push(0, part_address(g, REG_TOKENS), 0));
+      settle();
+      for (int g = 2 * round; g < 2 * round + 2; g++) begin
+        sfb_model model = predictor.front();
+        if (model.stats[g][STAT_PASS] != STREAM || model.stats[g][STAT_DROP_PENALTY] != 0)
+          fail($sformatf("group %0d: %0d passes and %0d penalty drops in the penalty stream", g,
+                         model.stats[g][STAT_PASS], model.stats[g][STAT_DROP_PENALTY]));
+      end
+    end
+    finish($sformatf("buckets of depth %0d drawn down by %0d penalty-box passes", DEPTH, STREAM));
+  endtask
+
+  int edge_cases = 0;
+
+  // Flows x and y share their bins in every level but one, and y's enqueue
+  // leaves the shared bins one count ahead. Two enqueues of x saturate its
+  // bins, and two dequeues empty only its own bin, whose p falls by the one
+  // bit of P_DECREMENT. With THRESHOLD at 1 the next enqueue of x raises the
+  // shared bins alone, so its pmin is short of saturation by that bit.
+  task automatic penalty_edge_case(int level, int position);
+    logic [63:0] x[GROUPS];
+    int set[GROUPS];
+    stimulus_t plan[GROUPS][$];
+    logic [15:0] short_p = 16'hFFFF ^ (16'h1 << position);
+
+    part_write_all(REG_P_DECREMENT, 16'h1 << position);
+    settle();
+    for (int g = 0; g < GROUPS; g++) begin
+      sfb_partition part = predictor.front().parts[g];
+      logic [7:0] indexes[LEVELS];
+      logic [63:0] y;
+      bit found = 0;
+      set[g] = part.active;
+      for (int tries = 0; tries < 200 && !found; tries++) begin
+        for (int l = 0; l < LEVELS; l++)
+          indexes[l] = empty_index(part, set[g], l, -1);
+        if (!signature_in(part, set[g], indexes, x[g]))
+          continue;
+        indexes[level] = empty_index(part, set[g], level, indexes[level]);
+        found = signature_in(part, set[g], indexes, y);
+      end
+      if (!found)
+        fail($sformatf("no pair of flows for group %0d level %0d", g, level));
+      plan[g] = '{enqueue(y, 0), enqueue(x[g], 0), enqueue(x[g], 0), dequeue(x[g], part.generation),
+                  dequeue(x[g], part.generation), enqueue(x[g], 1)};
+    end
+    for (int i = 0; i < 6; i++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = plan[g][i];
+      drive(stimulus);
+    end
+    idle(16);
+
+    for (int g = 0; g < GROUPS; g++) begin
+      sfb_partition part = predictor.front().parts[g];
+      for (int l = 0; l < LEVELS; l++)
+        if (part.occupancy(set[g], l, x[g]).p != ((l == level) ? short_p : 16'hFFFF))
+          fail($sformatf("group %0d level %0d: model p %04h, the case of level %0d bit %0d not reached", g, l,
+                         part.occupancy(set[g], l, x[g]).p, level, position));
+    end
+    edge_cases++;
+  endtask
+
+  // With an empty bucket a saturated pmin drops, and any other gets the draw,
+  // so a pmin one bit short of 0xFFFF must never drop.
+  task automatic run_penalty_edge();
+    localparam int SPLIT = (LEVELS + 1) / 2;
+    part_in_clear(REG_BUCKET_DEPTH, '{0, 0, 0, 0});
+    part_write_all(REG_THRESHOLD, 1);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_P_INCREMENT, 16'hFFFF);
+    for (int position = 0; position < 16; position++) begin
+      penalty_edge_case(position % SPLIT, position);
+      penalty_edge_case(SPLIT + position % (LEVELS - SPLIT), position);
+    end
+    finish($sformatf("%0d enqueues with pmin one bit below saturation", edge_cases));
+  endtask
+
+  // An enqueue hashed in the cycle of a swap meets its own flow's update from
+  // four cycles before, whose write the swap cancelled. Both saturate p
+  // together, so with an empty bucket the second is a penalty drop.
+  task automatic run_swap_forward();
+    part_in_clear(REG_BUCKET_DEPTH, '{0, 0, 0, 0});
+    part_write_all(REG_THRESHOLD, 0);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_P_INCREMENT, 16'h8000);
+    for (int g = 0; g < GROUPS; g++)
+      watch_flow[g] = {$urandom, $urandom};
+    reg_write(16'h008, 300);
+    reg_write(16'h004, 1);
+    wait_swaps(2);
+    idle(20);
+
+    // the first pair is hashed with set 0 active, the second with set 1
+    for (int n = 0; n < 2; n++) begin
+      logic [63:0] flow[GROUPS];
+      int drops[GROUPS];
+      int set = predictor.front().parts[0].active;
+      longint swap_cycle = next_request() + 1;
+      for (int g = 0; g < GROUPS; g++) begin
+        flow[g] = fresh_signature(g);
+        drops[g] = predictor.front().stats[g][STAT_DROP_PENALTY];
+      end
+      if (next_entry() >= swap_cycle - 4)
+        fail("the swap came before the pair could be placed");
+      while (next_entry() <= swap_cycle) begin
+        longint entry = next_entry();
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++)
+          stimulus[g] = (entry == swap_cycle - 4 || entry == swap_cycle) ? enqueue(flow[g], 1) : '0;
+        drive(stimulus);
+      end
+      idle(20);
+      for (int g = 0; g < GROUPS; g++) begin
+        sfb_model model = predictor.front();
+        if (model.parts[g].active == set || model.stats[g][STAT_DROP_PENALTY] != drops[g] + 1)
+          fail($sformatf("group %0d: active set %0d and %0d penalty drops after the pair at the swap of set %0d", g,
+                         model.parts[g].active, model.stats[g][STAT_DROP_PENALTY] - drops[g], set));
+      end
+    end
+    reg_write(16'h004, 0);
+    idle(16);
+    finish($sformatf("pairs four cycles apart across the swaps of both sets, %0d swaps",
+                     predictor.front().stats[0][STAT_SWAP]));
+  endtask
+
+  // Bins raised before a core reset read as zero after it, in the active set
+  // at once and in the other set after a swap. Signature zero hashes to bin 0
+  // of every level, the word that the clear writes first.
+  task automatic run_clear_residue();
+    localparam int FLOWS = 4;
+    logic [63:0] flows[GROUPS][FLOWS];
+    int marks[GROUPS];
+
+    // a reset first puts both epochs at zero, the tag that the clear writes
+    core_reset_pulse(MIN_RESET_NS);
+    wait_ready();
+    part_write_all(REG_THRESHOLD, 0);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_P_INCREMENT, 16'hFFFE);
+    settle();
+    for (int g = 0; g < GROUPS; g++) begin
+      flows[g][0] = 64'h0;
+      for (int f = 1; f < FLOWS; f++)
+        flows[g][f] = {$urandom, $urandom};
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      stimulus_t stimulus[GROUPS];
+      for (int g = 0; g < GROUPS; g++)
+        stimulus[g] = enqueue(flows[g][f], 1);
+      drive(stimulus);
+    end
+    idle(16);
+    for (int g = 0; g < GROUPS; g++)
+      for (int s = 0; s < 2; s++)
+        for (int l = 0; l < LEVELS; l++)
+          if (predictor.front().parts[g].occupancy(s, l, 64'h0).p < 16'hFFFE)
+            fail($sformatf("group %0d set %0d level %0d: bin 0 not raised before the reset", g, s, l));
+
+    core_reset_pulse(MIN_RESET_NS);
+    wait_ready();
+    for (int g = 0; g < GROUPS; g++)
+      watch_flow[g] = {$urandom, $urandom};
+    for (int n = 0; n < 2; n++) begin
+      if (n == 1) begin
+        reg_write(16'h008, 400);
+        reg_write(16'h004, 1);
+        wait_swaps(1);
+        reg_write(16'h004, 0);
+        idle(16);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        marks[g] = predictor.front().stats[g][STAT_MARK];
+        if (predictor.front().parts[g].active != n)
+          fail($sformatf("group %0d: set %0d active, set %0d planned", g, predictor.front().parts[g].active, n));
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++)
+          stimulus[g] = enqueue(flows[g][f], 1);
+        drive(stimulus);
+      end
+      idle(16);
+      for (int g = 0; g < GROUPS; g++)
+        if (predictor.front().stats[g][STAT_MARK] != marks[g])
+          fail($sformatf("group %0d: model marks after the reset in set %0d", g, n));
+    end
+    idle(16);
+    finish($sformatf("%0d flows per group raised before a core reset, clear in both sets after it", FLOWS));
+  endtask
+
   // Groups 0 and 2 take an event in every cycle, so their scrubs stall across
   // three requests, which are dropped. They then go quiet with one late enqueue
   // just before the walk ends, and must not swap until the next request. The
@@ -2377,7 +2634,12 @@ module sfb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     start_up();
+    while (next_test())
     case (test_name)
+      "bucket_deep": run_bucket_deep();
+      "penalty_edge": run_penalty_edge();
+      "swap_forward": run_swap_forward();
+      "clear_residue": run_clear_residue();
       "workload": run_workload();
       "same_word": run_same_word();
       "standing": run_standing();
