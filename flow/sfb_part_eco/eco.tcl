@@ -26,7 +26,6 @@ set frozen_nets {}
 foreach net [$block getNets] {
   dict set frozen_nets [$net getName] 1
 }
-global_route -start_incremental
 
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -581,15 +580,22 @@ foreach net [$block getNets] {
 }
 
 # global route
-foreach net [dict values $touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# An incremental route, with only the touched nets' wires taken up, met 12,948 violations in
+# its first pass and still held 19 after 80 minutes, since the new cells sit between wires
+# of the signed layout. Every signal wire is taken up and the partition routed again from
+# fresh guides with the frozen flow's settings, which took the signed layout 27 minutes.
+puts "eco: [dict size $touched_nets] frozen nets changed pins"
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: [dict size $touched_nets] frozen nets changed pins and lose their wires"
+puts "eco: $rerouted nets lose their wires"
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
 
 write_db $build_dir/eco_placed.odb
 
