@@ -56,3 +56,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# rehash requests at the partition's own ports, including during the clear after reset
+[[extra_bench]]
+top = "sfb_part_tb"
+files = ["tb/sfb_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rehash_clear", "+test=rehash_reset", "+test=rehash_ready"]
