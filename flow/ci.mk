@@ -4,15 +4,19 @@
 
 SIGNOFF_CI := build/signoff
 
-.PHONY: ci function-top function-part early-top ci-floorplan test-ci-floorplan
+.PHONY: ci function-top function-part function-eco early-top ci-floorplan test-ci-floorplan
 
-ci: function-top function-part ci-place test-ci-checks early-part early-top ci-floorplan test-ci-floorplan
+ci: function-top function-part function-eco ci-place test-ci-checks early-part early-top ci-floorplan test-ci-floorplan
 
 function-top: $(SRAM_POWER_VIEW)
 	signoff run signoff/sfb_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_CI)/function_top
 
 function-part: $(SRAM_POWER_VIEW)
 	signoff run signoff/sfb_part.toml --only lock,design,bench,coverage -j 2 --out $(SIGNOFF_CI)/function_part
+
+# the patched copy of the signature-match ECO, its bench and coverage at the top
+function-eco: eco-src $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_top_eco.toml --only design,bench,coverage -j 2 --out $(SIGNOFF_CI)/function_eco
 
 early-top: $(TOP)/synth.v
 	signoff run signoff/sfb_top.toml --early $(TOP)/synth.v

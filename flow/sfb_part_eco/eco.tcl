@@ -615,10 +615,14 @@ proc violation_nets {report} {
   return [lsort -unique $names]
 }
 
+# The router stops after six rounds. Routed from fresh guides, the ECO had 60 violations after
+# six and still 54 after nine, each round taking about eight minutes.
+set last_iteration 6
 set drc_report $build_dir/reports/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
 set nets [violation_nets $drc_report]
 if {[llength $nets]} {
+  file copy -force $drc_report $build_dir/reports/eco_route_drc_first.rpt
   puts "route: rerouting [llength $nets] nets of the router's violations: $nets"
   foreach name $nets {
     set net [$block findNet $name]
@@ -626,7 +630,7 @@ if {[llength $nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
   puts "route: [llength [violation_nets $drc_report]] nets in violations after the second pass"
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
