@@ -127,3 +127,45 @@ into the spine on M6. With a tenth held back on M2 to M5 and none on M6 and M7
 the same trial routed with no overflow and 6% less wire (178,183 um against
 189,360 um), once the router had dropped the wide-spacing rule of three clock
 nets in the spine.
+
+Placement, the clock tree and global routing then ran clean:
+
+.. code-block:: text
+
+   place: slow            2.2        0.0       25.8        0.0
+   cts: slow              3.7        0.0       16.2        0.0
+   global_route: slow    20.4        0.0       44.2        0.0
+   global_route: fast   267.0        0.0       17.4        0.0
+
+Detailed routing had 39 violations left after four rounds (16 metal
+spacing, 10 shorts, 9 end-of-line keep-outs and four others), all but two in
+the spine at 103 to 105 um across and 67 to 70 um up, where the clock trunk
+turns to the south partitions' ``clk`` pins. One worker of the fifth round
+then ran alone for over 20 minutes. The router now stops after four rounds,
+and the nets named in what is left lose their wires and are routed again.
+The second pass was still running when this record was written, and its
+fourth round again held one worker alone.
+
+Signature-match ECO
+-------------------
+
+The layout ECO places 2,874 cells of ``sfb_match`` (530 scan flops, 33 clock
+gates) and the gates of the edit map with every frozen cell locked. After
+repair, at placement:
+
+.. code-block:: text
+
+   corner    setup wns  setup tns   hold wns   hold tns
+   slow           16.0        0.0       33.1        0.0
+   fast          400.1        0.0       10.7        0.0
+   clock slow: the module's registers 254.8 to 343.7 ps
+
+Routing only the touched nets again met 12,948 violations in the router's
+first round and held 19 after 80 minutes, so the stage now takes up every
+signal wire and routes the partition from fresh guides. That global route had
+no overflow, and detailed routing went from 9,776 violations to 60 after six
+rounds and stayed at 54 from the seventh to the ninth, about eight minutes a
+round. The router now stops after six rounds and routes the nets of what is
+left again. The module's registers behind its clock gates are clocked up to
+64 ps after the latest frozen register at SS, which the insertion check at
+the top must take in. No sign-off run of the ECO has been made yet.

@@ -100,3 +100,21 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0
      - 1,989 of own cells, die 44,244
+   * - full-size
+     - sfb_part
+     - GDS and a full sign-off run with ``--record``, SIGNOFF PASS
+     - +20.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,342 of cells, 54.9%
+   * - full-size
+     - sfb_top
+     - global route (detailed route under way)
+     - +20.4 (estimated wires)
+     - 0
+     - +17.4
+     - 0
+     - 39 after four router rounds
+     - die 56,239

@@ -5,48 +5,84 @@ slice of a router's traffic manager. Each cycle it takes one bin event from the
 queue manager for each of four 400GbE port groups and returns a pass, mark or
 drop verdict exactly 12 cycles later, 4.8 G events/s at 1.2 GHz. It is built in
 ASAP7 as one top level, `sfb_top`, and four instances of one hardened
-partition, `sfb_part`, with 24 SRAMs on the die. Registers are reached over
-AHB-Lite on an asynchronous 500 MHz fabric clock.
+partition, `sfb_part`, with eight SRAMs in each partition and 32 on the die
+(four hash levels, L = 4). Registers are reached over AHB-Lite on an
+asynchronous 500 MHz fabric clock. The signature-match ECO adds eight
+programmable 64-bit matches to the partition master, as a patch to a copy of
+the frozen sources and a layout ECO of the signed partition.
 
-![sfb_top routed](runs/sfb_top_final.png)
+![sfb_part routed](runs/sfb_part_final.png)
 
-The partition is **signed off**: `make signoff` from a clean checkout built it
-to GDS, and its sign-off run ended SIGNOFF PASS in both modes (run
-first-pass). The top is routed to GDS and its full sign-off run ends SIGNOFF
-FAIL: 16 pins exceed the 0.32 ns slew limit at the slow corner, and the
-record has no row yet. Setup at the top's slow corner missed by 6.0 ps in that
-run, which the timing ECO stage closes (+6.6 ps, run first-pass), and the
-crossing entries added after it pass. Flat timing across both levels misses
-setup by 59.7 ps on one scan-input path in the functional mode, and the
-insertion delay is at most 388.4 ps against 595 ps. The RTL is frozen (see
-the implementation plan, RTL freeze). What sign-off still misses stands in
-`signoff/pending`.
+## Status
+
+**The design is not signed off, and release 1.0 has not been made.**
+
+- The full-size partition (`sfb_part`, L = 4) is **signed off**: its
+  sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
+  of commit 9670fbc, RTL of commit 13ab29e).
+- The full-size top (`sfb_top`) is placed, its clock tree built and its
+  global route clean (no overflow, setup +20.4 ps and hold +17.4 ps
+  estimated, run full-size). Its detailed route had not finished when this
+  commit was made: the first four rounds left 39 violations, almost all in
+  the spine beside the south partitions' clock pins, and those nets are
+  routed again. It has no sign-off run and no record row, and flat timing and
+  the insertion delay have not been run at L = 4.
+- The signature-match ECO has its patch, its bench (all runs pass on the
+  patched copy at both levels), its layout stage and its sign-off
+  configurations. Its partition layout was being routed when this commit was
+  made, and neither ECO level has a sign-off run. `make handoff` has not been
+  run at L = 4.
+
+What is open stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/`. Setup is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM's typical-only
-view (so paths through an SRAM are estimates) and 25 ps of uncertainty; hold
-is at the fast corner (FF).
+Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the
+SRAM's typical-only view and 25 ps of uncertainty, and hold at the fast corner
+(FF). Every figure that rests on the SRAM's typical-only view (paths through
+an SRAM, SRAM power, total power and drop) is an estimate.
 
-| Target | Specification | Measured | Run |
+### Frozen design, partition (`sfb_part`)
+
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, partition | 1.2 GHz (833 ps), setup at SS, hold at FF | setup +19.5 ps, hold +10.4 ps, routed and extracted, SIGNOFF PASS | first-pass |
-| core clock, top | 1.2 GHz (833 ps) | setup +6.6 ps, hold +12.0 ps after the timing ECO; -6.0 ps setup before it | first-pass |
-| flat timing across both levels | no violation | setup -59.7 ps at SS in the functional mode, on one path from `scan_in[15]` into `u_part3`; hold +10.4 ps at FF; the shift mode clean; verdict outputs +160.1 ps | first-pass (`make check-flat`) |
-| insertion delay | at most 595 ps to any flop or SRAM clock pin | 123.9 to 388.4 ps at SS over 15,742 clock pins | first-pass (`make check-insertion`) |
-| electrical limits | slew 0.32 ns, capacitance, fanout | partition clean; top: 16 pins up to 0.445 ns slew at SS | first-pass |
-| throughput | at least 4.8 events/ns | 4.802 events/ns | bench `test=workload` |
-| event to verdict | 12 cycles | 12 cycles | bench `test=workload` |
-| partition size | about 22,000 cells | 21,347 cells at synthesis (L = 3), 20,011 logic cells | first-pass |
-| partition utilization | 53% | 52.7% after global placement | first-pass (`make ci-floorplan`) |
-| spine and channels | at most 12 um | 8.640 um spine, 2.700 um channel | first-pass (top floorplan) |
-| die | from 53% partition utilization | 188.352 x 234.900 um, 44,244 um2 | first-pass (top floorplan) |
-| SLVT share | at most 35% | 0% (no SLVT cell in either level) | first-pass (the SLVT check on both final databases) |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.44%, top 1.52%, estimates resting on 2.5 mW per SRAM | first-pass |
-| partition power | 2.5 mW per SRAM (estimate) | 27.46 mW at the workload, 15.06 mW of it in the SRAMs | first-pass |
-| coverage | 90% of lines and branches | lines and branches 100% at the partition, 98.7% at the top | first-pass, CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full-size, 9670fbc |
+| core clock | 833 ps, setup at SS, hold at FF | setup +20.9 ps (SS), hold +11.2 ps (FF), shift setup +6,725 ps | full-size, 9670fbc |
+| electrical | slew 0.32 ns, capacitance, fanout | no violation | full-size, 9670fbc |
+| partition size | 27,185 cells (trial synthesis at L = 4) | 27,668 cells at synthesis, 4,279 registers | full-size, 9670fbc |
+| die area | at most 13,200 um2 | 12,664 um2 (101.088 x 125.280 um) | full-size, 9670fbc |
+| utilization | 53% | 54.9% with SRAMs, after routing | full-size, 9670fbc |
+| clock latency | 250 ps of the 595 ps cap | mean 245.6 ps at SS (232.6 to 279.3 ps), skew 46.7 ps | full-size, 9670fbc |
+| static IR drop | 0.5% per rail | 0.37% (VSS), an estimate | full-size, 9670fbc |
+| power | 2.5 mW per SRAM (estimate) | 36.55 mW at the workload, 20.05 mW in the SRAMs | full-size, 9670fbc |
+| coverage | 90% of lines and branches | 100% and 100% | full-size, 9670fbc |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the partition bench (19 of 20 by the design's bench alone, mutant 98) | partition mutant run at commit bdac4b5 |
+| throughput, event to verdict | at least 4.8 events/ns, 12 cycles | 4.802 events/ns, 12 cycles | bench `test=workload` |
+
+### Frozen design, top (`sfb_top`)
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | not run at L = 4 | open |
+| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | full-size (floorplan), d424c53 |
+| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | full-size (floorplan), d424c53 |
+| core clock | 833 ps | setup +20.4 ps, hold +17.4 ps at global route (estimated wires) | full-size, 48cc77a |
+| global route | no overflow | 0 | full-size, 48cc77a |
+| detailed route | no violation | 39 after four rounds, rerouting open | full-size, 48cc77a |
+| flat timing | no violation at SS and FF in both modes | not run at L = 4 | open |
+| insertion delay | at most 595 ps to any flop or SRAM clock pin | not run at L = 4 (123.9 to 388.4 ps at L = 3, run first-pass) | open |
+| scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070 | full-size (placement) |
+| SLVT share | at most 35% | not counted at L = 4 | open |
+
+### Signature-match ECO
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| bench on the patched copy | every run passes | 12 of 12 runs pass at the top and at the partition | bench runs at commit 42a8b22 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | bench runs at commit 42a8b22 |
+| mutants of the new logic | killed | 3 drawn in `sfb_match`, 3 caught; 28 of 30 and 20 of 20 overall | mutant run at commit 42a8b22 |
+| layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked; setup +16.0 ps, hold +10.7 ps after placement (estimated) | eco stage, 48cc77a |
+| sign-off, partition and top | SIGNOFF PASS | not run | open |
 
 ## Building
 
@@ -57,9 +93,10 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at the top, bench and coverage at the partition, the partition through global placement with its flow checks, both levels' constraint checks, and the floorplan and scan target checks |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, and the hand-off views; about three hours on 15 cores |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, in `build/handoff/` |
+| `make ci` | the test command: bench, mutants and coverage at the top, bench and coverage at the partition, bench and coverage of the ECO's patched copy, the partition through global placement with its flow checks, both levels' constraint checks, and the floorplan and scan target checks |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; more than one working session on 15 cores at L = 4 |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, for the frozen design and the ECO, in `build/handoff/` |
+| `make eco-src`, `make eco-part`, `make final-part-eco`, `make signoff-part-eco`, `make final-top-eco`, `make signoff-top-eco` | the patched copy of the sources, the layout ECO of the signed partition, and the top reassembled over it, with their sign-off runs |
 | `make final-part`, `make views-part`, `make signoff-part` | the partition to GDS, its views for the top, and its sign-off run |
 | `make final-top`, `make views-top`, `make signoff-top` | the top to GDS, its views, and its sign-off run |
 | `make check-flat`, `check-insertion`, `check-scan`, `check-x`, `check-slvt`, `check-floorplan` | the project's own checks of what `signoff` does not measure |
@@ -77,6 +114,7 @@ their inputs changes.
 | `flow/` | Tcl flow library, per-block setup, floorplan, power grid, placement, clock tree, routing, ECO and constraints |
 | `checks/` | the project's own check scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the integration notes and the design review |
+| `eco/` | the signature-match ECO as patches to a copy of the frozen sources, and its edit map |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
 | `tests/cases/` | damaged inputs on which each project check is seen to fail |
