@@ -11,7 +11,9 @@ asynchronous 500 MHz fabric clock. The signature-match ECO adds eight
 programmable 64-bit matches to the partition master, as a patch to a copy of
 the frozen sources and a layout ECO of the signed partition.
 
-![sfb_part routed](runs/sfb_part_final.png)
+![sfb_top routed, drawn from its GDS with the partitions' layouts in place](runs/sfb_top_die.png)
+
+The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
 
 ## Status
 
