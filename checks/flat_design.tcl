@@ -86,7 +86,7 @@ proc read_flat_design {corner} {
       incr copies
     }
   }
-  puts "flat: $top$run_suffix with $copies hardened copies at the $corner corner"
+  puts "flat: $top$::run_suffix with $copies hardened copies at the $corner corner"
 }
 
 # Every driver of a loaded net must carry parasitics, or a path name in a SPEF has missed its net.

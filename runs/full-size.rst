@@ -143,8 +143,8 @@ the spine at 103 to 105 um across and 67 to 70 um up, where the clock trunk
 turns to the south partitions' ``clk`` pins. One worker of the fifth round
 then ran alone for over 20 minutes. The router now stops after four rounds,
 and the nets named in what is left lose their wires and are routed again.
-The second pass was still running when this record was written, and its
-fourth round again held one worker alone.
+In the second pass the fourth round again held one worker alone, for about
+40 minutes.
 
 Signature-match ECO
 -------------------
@@ -169,3 +169,53 @@ round. The router now stops after six rounds and routes the nets of what is
 left again. The module's registers behind its clock gates are clocked up to
 64 ps after the latest frozen register at SS, which the insertion check at
 the top must take in. No sign-off run of the ECO has been made yet.
+
+The second pass left 78 violations, and the sign-off run with the timing and
+layout groups only (at commit 7cd6c6f) read them as 23 router violations and
+10 shorts, all in the spine at 103 to 105 um across and 48 to 78 um up:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  routing      4 of 15 items passed
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.043706 ns (at most 0.04165), u_spine.event_signature[13]_reg/CLK at 0.2861, mean 0.3298; 25 of 295 port registers over
+         fail slew/func/TT: 67.89 ps (at most 60), u_stats.group_value[3][24]_reg/CLK; 8 of 2314 pins over
+   figures: setup_slack_ns=0.00109 hold_slack_ns=0.017226 power_mw=153.45 ir_drop_pct=2.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L = 3 (first-pass)
+     - L = 4
+   * - setup, hold (top, partitions by their views)
+     - +6.6 ps after the timing ECO, +12.0 ps
+     - +1.1 ps after the timing ECO (104 LVT swaps), +17.2 ps
+   * - pins over the slew limit at SS
+     - 16, worst 0.445 ns
+     - 0
+   * - flat timing, func SS setup, FF hold
+     - -59.7 ps (``scan_in[15]``), +10.4 ps
+     - +1.1 ps, +11.2 ps
+   * - flat timing, shift SS setup, FF hold
+     - clean
+     - +337.7 ps, +11.2 ps
+   * - insertion delay at SS
+     - 123.9 to 388.4 ps
+     - 132.9 to 419.2 ps over 19,494 clock pins
+   * - static drop, power
+     - 1.52%, not recorded here
+     - 2.05%, 153.4 mW (estimates)
+
+The electrical class is closed by the repeaters placed by wire length and the
+slew margin at global route, and the flat scan-input miss by the views'
+320 ps input slew. The open items are the spine's routing, the port
+registers' skew and eight counter clock pins' slew. DRC, LVS, the function
+and logic groups and the record row were not run on this layout.
+
+The partition ECO's two passes left 107 router violations on 52 nets. Its
+final stage, views and sign-off run had not been made when this record was
+written.

@@ -111,10 +111,10 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 4,342 of cells, 54.9%
    * - full-size
      - sfb_top
-     - global route (detailed route under way)
-     - +20.4 (estimated wires)
+     - GDS, timing and layout groups of sign-off, SIGNOFF FAIL on routing and clocks
+     - +1.1
      - 0
-     - +17.4
+     - +17.2
      - 0
-     - 39 after four router rounds
+     - 23 router violations, 10 shorts
      - die 56,239

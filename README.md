@@ -22,17 +22,20 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
 - The full-size partition (`sfb_part`, L = 4) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
   of commit 9670fbc, RTL of commit 13ab29e).
-- The full-size top (`sfb_top`) is placed, its clock tree built and its
-  global route clean (no overflow, setup +20.4 ps and hold +17.4 ps
-  estimated, run full-size). Its detailed route had not finished when this
-  commit was made: the first four rounds left 39 violations, almost all in
-  the spine beside the south partitions' clock pins, and those nets are
-  routed again. It has no sign-off run and no record row, and flat timing and
-  the insertion delay have not been run at L = 4.
+- The full-size top (`sfb_top`) is routed to GDS, and its timing and layout
+  checks ran at commit 7cd6c6f (run full-size): slack, electrical, IR, power,
+  placement, grid, macros and the constraint checks pass, with setup +1.1 ps
+  at SS and hold +17.2 ps at FF. It is **not signed off**: 23 router
+  violations and 10 shorts remain in the spine where the clock trunk turns to
+  the south partitions' clock pins, the port registers' skew is 43.7 ps
+  against 41.65 ps, and 8 statistics-counter clock pins reach 67.9 ps of
+  slew at TT against 60 ps. DRC, LVS, the function and logic groups and the
+  record row have not been run on this layout. Flat timing and the insertion
+  delay (132.9 to 419.2 ps against 595 ps) were run on it.
 - The signature-match ECO has its patch, its bench (all runs pass on the
   patched copy at both levels), its layout stage and its sign-off
-  configurations. Its partition layout was being routed when this commit was
-  made, and neither ECO level has a sign-off run. `make handoff` has not been
+  configurations. Its partition layout is routed with 107 router violations
+  left on 52 nets after two passes, and neither ECO level has a sign-off run. `make handoff` has not been
   run at L = 4.
 
 What is open stands in `signoff/pending` with its figure and cause.
@@ -65,16 +68,19 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run at L = 4 | open |
-| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | full-size (floorplan), d424c53 |
-| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | full-size (floorplan), d424c53 |
-| core clock | 833 ps | setup +20.4 ps, hold +17.4 ps at global route (estimated wires) | full-size, 48cc77a |
-| global route | no overflow | 0 | full-size, 48cc77a |
-| detailed route | no violation | 39 after four rounds, rerouting open | full-size, 48cc77a |
-| flat timing | no violation at SS and FF in both modes | not run at L = 4 | open |
-| insertion delay | at most 595 ps to any flop or SRAM clock pin | not run at L = 4 (123.9 to 388.4 ps at L = 3, run first-pass) | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing and clocks, with the timing and layout groups only | full-size, 7cd6c6f |
+| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | full-size, 7cd6c6f |
+| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | full-size, 7cd6c6f |
+| core clock | 833 ps, setup at SS, hold at FF | setup +1.1 ps, hold +17.2 ps, extracted, partitions by their views | full-size, 7cd6c6f |
+| electrical | slew 0.32 ns, capacitance, fanout | no violation (16 pins up to 0.445 ns at L = 3) | full-size, 7cd6c6f |
+| clocks | port-register skew at most 41.65 ps, clock slew at most 60 ps | skew 43.7 ps (25 of 295 port registers over); 8 pins up to 67.9 ps at TT | full-size, 7cd6c6f |
+| routing | no violation | 23 router violations and 10 shorts, in the spine at 103 to 105 um across, 48 to 78 um up | full-size, 7cd6c6f |
+| flat timing | no violation at SS and FF in both modes | no violation: func setup +1.1 ps (SS), hold +11.2 ps (FF); shift setup +337.7 ps, hold +11.2 ps; the scan-input miss of L = 3 is gone | full-size (`make check-flat`), 7cd6c6f |
+| insertion delay | at most 595 ps to any flop or SRAM clock pin | 132.9 to 419.2 ps at SS over 19,494 clock pins | full-size (`make check-insertion`), 7cd6c6f |
+| static IR drop | 2.5% per rail at the top | 2.05%, an estimate | full-size, 7cd6c6f |
+| power | | 153.4 mW at the workload, an estimate | full-size, 7cd6c6f |
 | scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070 | full-size (placement) |
-| SLVT share | at most 35% | not counted at L = 4 | open |
+| DRC, LVS, record, SLVT share | clean, within 2%, at most 35% | not run on this layout | open |
 
 ### Signature-match ECO
 
