@@ -69,8 +69,15 @@ $(ECO)/eco.stamp: $(ECO_MATCH)/synth.json FORCE
 $(ECO)/eco.odb $(ECO)/scan_chains.txt &: $(ECO)/eco.stamp
 	$(call run,$(ECO)/logs/eco.log,$(ECO_OPENROAD) flow/sfb_part_eco/eco.tcl)
 
-$(ECO)/final.stamp: $(ECO)/eco.odb FORCE
-	$(call stamp,$(ECO)/eco.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
+# the router's last violations, with their neighbours' wires taken up as well
+$(ECO)/eco_rerouted.stamp: $(ECO)/eco.odb FORCE
+	$(call stamp,$(ECO)/eco.odb $(FLOW_LIB) $(PART_SDC) $(ECO_SETUP) flow/sfb_part_eco/reroute.tcl)
+
+$(ECO)/eco_rerouted.odb: $(ECO)/eco_rerouted.stamp
+	$(call run,$(ECO)/logs/reroute.log,$(ECO_OPENROAD) flow/sfb_part_eco/reroute.tcl)
+
+$(ECO)/final.stamp: $(ECO)/eco_rerouted.odb FORCE
+	$(call stamp,$(ECO)/eco_rerouted.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
 	  $(ECO_SETUP) flow/sfb_part_eco/final.tcl)
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.stamp

@@ -262,6 +262,14 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # The module's cells start at the middle of its taps, and global placement moves only them,
 # with every frozen cell and the taps and gates beside their registers held. Legalisation
 # then moves only new cells.
+# The placer counts a fixed cell at the target density times its area, so a bin whose frozen
+# cells fill half of it takes new cells up to target x 0.5 more. At a target of 0.7 the module
+# packed the central band from 50% to 80-88% in 5 um bins, and the router then left 107
+# violations there (x 80-85 um, y 60-70 um). A target of 0.25 spread the module over the whole
+# logic area instead: 11% more wire, setup -17.9 ps at SS, and global routing overflowed at the
+# north SRAMs' pin edge. A target of 0.5 keeps the module near its taps, and the
+# routability-driven mode, which routes globally as it places and widens cells where that
+# route is crowded, spreads it only where it meets the frozen layout's crowded tiles.
 proc hold_frozen {status} {
   global frozen_status
   set block [ord::get_db_block]
@@ -294,7 +302,8 @@ foreach inst $beside {
   $inst setPlacementStatus LOCKED
 }
 set_routing_layers -signal M2-M5 -clock M4-M5
-global_placement -skip_io -skip_initial_place -density 0.7 -pad_left 1 -pad_right 1
+set_global_routing_layer_adjustment M2-M5 0.25
+global_placement -skip_io -skip_initial_place -density 0.5 -routability_driven -pad_left 1 -pad_right 1
 foreach inst $beside {
   $inst setPlacementStatus PLACED
 }
