@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/sfb_top/setup.tcl
+source flow/sfb_top/ports.tcl
 set_thread_count 4
 
 load_stage place flow/sfb_top/func.sdc $hardened_blocks
@@ -45,9 +46,10 @@ proc pin_centre {name} {
 # trunk
 # The root buffer stands over the clk pin and drives the trunk up the spine's centre line to a
 # centre buffer halfway between the two pairs of partition clock pins. The centre buffer feeds a
-# buffer at the height of each pair, and five taps for the top's own registers, one in each band,
-# one level with each pair and one at the channel. The mirrored copies of a pair see equal wire,
-# and both pairs lie the same distance from the centre.
+# buffer at the height of each pair, and six taps for the top's own registers: one in each band,
+# one near each pair and one at the channel, and one for the port registers in the south band.
+# The mirrored copies of a pair see equal wire, and both pairs lie the same distance from the
+# centre.
 set west_box [[$block findInst u_part0] getBBox]
 set east_box [[$block findInst u_part2] getBBox]
 set core [$block getCoreArea]
@@ -58,13 +60,37 @@ set centre_y [expr {($south_y + $north_y) / 2}]
 set root_y [expr {[$core yMin] + round(1.08 * $dbu)}]
 set band_middle [expr {round(2.7 * $dbu)}]
 set tap_heights [list [expr {[$core yMin] + $band_middle}] $south_y $centre_y $north_y [expr {[$core yMax] - $band_middle}]]
+# The taps level with the pairs stand 5.4 um nearer the centre than the pair buffers. Level with
+# them, the tap, its tree's root and its delay buffers piled up beside the pair buffer where the
+# pair's wires leave the spine, and the router left 23 violations and 10 shorts there.
+set tap_offset [expr {round(5.4 * $dbu)}]
+set tap_places $tap_heights
+lset tap_places 1 [expr {$south_y + $tap_offset}]
+lset tap_places 3 [expr {$north_y - $tap_offset}]
+
+# port tap
+# The event and verdict port registers (T1 and T4) hang on a tap of their own, so that the
+# balance below sets their own mean arrival on the target and one tree keeps them together. The
+# placer puts those of the groups that serve the north partitions up the spine towards its
+# centre; on the taps nearest their heights they came 55 ps after those in the band, and the port
+# registers' clock spread 43.7 ps past their mean at SS, against 41.65. Held in the band beside
+# their pins instead, they drew some 1,900 hold buffers for the event inputs into the band with
+# them (the input budgets count from the mean arrival, and the derates part the two ends by
+# tens of ps), where the router then left 411 violations. The tap stands 5.4 um west of the
+# band's tap.
+set port_tap [llength $tap_places]
+lappend tap_places [expr {[$core yMin] + $band_middle}]
+set port_register_names {}
+foreach {bterm inst} [port_registers] {
+  dict set port_register_names [$inst getName] 1
+}
 foreach {first second} {u_part0 u_part2 u_part1 u_part3} {
   if {[lindex [pin_centre $first/clk] 1] != [lindex [pin_centre $second/clk] 1]} {
     error "the clock pins of $first and $second are not level"
   }
 }
 
-# Each of the top's clock sinks goes to the tap nearest its height.
+# Each of the top's other clock sinks goes to the tap nearest its height.
 set clk_net [[$block findBTerm clk] getNet]
 set pins_by_tap {}
 foreach iterm [$clk_net getITerms] {
@@ -73,6 +99,8 @@ foreach iterm [$clk_net getITerms] {
     dict lappend pins_by_tap south $iterm
   } elseif {$name in {u_part1 u_part3}} {
     dict lappend pins_by_tap north $iterm
+  } elseif {[dict exists $port_register_names $name]} {
+    dict lappend pins_by_tap $port_tap $iterm
   } else {
     lassign [$iterm getAvgXY] found x y
     set nearest 0
@@ -83,6 +111,9 @@ foreach iterm [$clk_net getITerms] {
     }
     dict lappend pins_by_tap $nearest $iterm
   }
+}
+if {[llength [dict get $pins_by_tap $port_tap]] != [dict size $port_register_names]} {
+  error "clk reaches [llength [dict get $pins_by_tap $port_tap]] of the [dict size $port_register_names] port registers directly"
 }
 foreach side {south north} {
   if {[llength [dict get $pins_by_tap $side]] != 2} {
@@ -103,17 +134,23 @@ foreach side {south north} y [list $south_y $north_y] {
 }
 set taps {}
 set tap_nets {}
-for {set k 0} {$k < [llength $tap_heights]} {incr k} {
+for {set k 0} {$k < [llength $tap_places]} {incr k} {
   set net [add_clock_net clk_tap$k]
   if {[dict exists $pins_by_tap $k]} {
     move_loads [dict get $pins_by_tap $k] $net
   }
-  lappend taps [add_clock_buffer clk_tap${k}_buffer $trunk_cell $spine_x [lindex $tap_heights $k] $centre_net $net]
+  set x [expr {$k == $port_tap ? $spine_x - round(5.4 * $dbu) : $spine_x}]
+  lappend taps [add_clock_buffer clk_tap${k}_buffer $trunk_cell $x [lindex $tap_places $k] $centre_net $net]
   lappend tap_nets $net
 }
 detailed_placement
-foreach inst $trunk_buffers {
+# The tree builder moves the drivers of the nets that it is given towards their loads: the band
+# taps went 15 um up the spine and the pairs' taps back beside the pair buffers. The taps are
+# held where they were put, and set back there after the trees if moved.
+set tap_locations {}
+foreach inst [concat $trunk_buffers $taps] {
   $inst setPlacementStatus FIRM
+  dict set tap_locations [$inst getName] [$inst getLocation]
 }
 
 # The trunk takes double spacing, but not double width, which breaks the rectangle-only rule of
@@ -150,6 +187,64 @@ set tree_root_cell BUFx12f_ASAP7_75t_[lindex $vt_tags 0]
 set tree_cells [list BUFx4_ASAP7_75t_[lindex $vt_tags 0] BUFx8_ASAP7_75t_[lindex $vt_tags 0]]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_root_cell -buf_list $tree_cells \
   -sink_clustering_enable -repair_clock_nets
+
+# leaf drivers beside their registers
+# The tree builder leaves some leaf buffers at branch points far from their registers: one
+# stood in the spine 70 um below and 60 um west of the nine statistics registers in the north
+# band that it drove, which then saw 67.9 ps of clock slew at the typical corner, against 60.
+# A leaf buffer more than 15 um from the middle of its registers moves there; its input wire,
+# driven by a buffer of the level above, grows instead.
+set leaf_reach [expr {round(15 * $dbu)}]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  set registers 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$driver getAvgXY] found x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > $leaf_reach} {
+    # The tree builder's dummy loads on the net go with the buffer.
+    foreach inst [concat [list [$driver getInst]] $dummies] {
+      $inst setLocation [expr {$middle_x - [[$inst getMaster] getWidth] / 2}] $middle_y
+    }
+    incr moved_leaves
+  }
+}
+puts "clock: $moved_leaves leaf buffers moved beside their registers"
+set moved_back 0
+dict for {name location} $tap_locations {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} {
+    $inst setLocation {*}$location
+    incr moved_back
+  }
+}
+puts "clock: $moved_back trunk buffers and taps set back in place"
 detailed_placement
 
 # propagated clocks
@@ -191,10 +286,18 @@ proc clock_sinks {net} {
   return $found
 }
 
+# Each further delay buffer ahead of one trunk buffer stands a row pair further towards the
+# centre buffer, along the trunk that feeds it, so that a chain of them does not pile up in one
+# spot of the spine.
+set delay_steps {}
 proc delay_ahead_of {inst cell name} {
+  global delay_steps centre_y
   set input [$inst findITerm A]
   lassign [$inst getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {[dict exists $delay_steps [$inst getName]] ? [dict get $delay_steps [$inst getName]] : 0}]
+  dict set delay_steps [$inst getName] [expr {$step + 1}]
+  set y [expr {$y + ($centre_y > $y ? 1 : -1) * $step * round(0.54 * $dbu)}]
   insert_buffer -net [[$input getNet] getName] -load_pins [list [$inst getName]/A] -buffer_cell $cell \
     -buffer_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

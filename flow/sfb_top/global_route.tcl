@@ -16,6 +16,19 @@ set_wire_rc -clock -layer M5
 # with no overflow and 6% less wire, once the router had dropped the wide-spacing rule of three
 # clock nets in the spine. It does that only after a round of iterations ends with overflow,
 # so rounds are kept to ten.
+# The tree builder gives the root nets of its trees double spacing. With a sixth tree, for the
+# port registers, climbing the spine from the band, the first round overflowed on M6 and M7 in the
+# spine 30 to 50 um up (27 after ten iterations). The trees' own nets take the default rule; the
+# trunk keeps its double spacing.
+set trunk_nets {clk_trunk clk_trunk_centre clk_partitions_south clk_partitions_north}
+set plain 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getName] ni $trunk_nets} {
+    $net setNonDefaultRule NULL
+    incr plain
+  }
+}
+puts "global_route: $plain tree nets take the default rule"
 set_global_routing_layer_adjustment M2-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -congestion_iterations 10 -congestion_report_file $build_dir/reports/congestion.rpt -verbose

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/sfb_top/setup.tcl
-set_thread_count 8
+# Seven threads, so that an eight-thread partition run fits beside it on the 15 cores.
+set_thread_count 7
 
 set ::clock_tree_built 1
 load_stage global_route flow/sfb_top/func.sdc $hardened_blocks

@@ -28,7 +28,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) f
 TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl \
   flow/sfb_top/place.tcl
 TOP_CTS_INPUTS := $(TOP)/place.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl \
-  flow/sfb_top/clock.tcl
+  flow/sfb_top/ports.tcl flow/sfb_top/clock.tcl
 TOP_GRT_INPUTS := $(TOP)/cts.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl \
   flow/sfb_top/global_route.tcl
 TOP_ROUTE_INPUTS := $(TOP)/global_route.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl \
@@ -42,12 +42,13 @@ PART_GDS := $(wildcard $(PART)/final.gds)
 TOP_GDS_INPUTS := $(TOP)/final.def $(TOP_PART_VIEWS) $(PART_GDS) flow/lib/platform.tcl flow/lib/views.tcl \
   flow/sfb_top/setup.tcl flow/sfb_top/gds.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top signoff-top power-sources-top ci-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top views-top signoff-top power-sources-top ci-top
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
