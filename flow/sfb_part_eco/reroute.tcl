@@ -32,7 +32,11 @@ proc split_group {pins} {
   return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
 }
 
+# The buffers' new nets need guides, so the edits are made inside an incremental global route.
+# Without it the router left them unrouted and reported no violation.
 remove_fillers
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
 set held {}
 foreach inst [$block getInsts] {
   dict set held [$inst getName] [$inst getPlacementStatus]
@@ -90,6 +94,7 @@ foreach name $cut_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_reroute_congestion.rpt
 set fillers {}
 foreach tag $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
@@ -169,7 +174,9 @@ detailed_route -output_drc $rerouted_report -droute_end_iter 10 -verbose 1
 set left [llength [violations $rerouted_report]]
 puts "reroute: $left violations left"
 check_antennas -report_file $build_dir/reports/eco_reroute_antennas.rpt
-if {![design_is_routed]} {
+# The database is kept before the check, so that a failed check does not cost the routing.
+write_db $build_dir/eco_rerouted_unchecked.odb
+if {![design_is_routed -verbose]} {
   error "reroute: the partition has unrouted nets"
 }
 save_stage eco_rerouted
