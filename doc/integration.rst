@@ -296,8 +296,9 @@ the ``clk`` pin without a driver, and the typical view gives 115.1 to
 Against the partition's 250 ps share, the latest sink of the slow view,
 232.7 ps, is 17.3 ps inside. Counted with the driving cell, the mean is
 4.4 ps inside the share and the latest register 29.3 ps over it. The top's
-check of the whole insertion delay covers both levels, and it has no L = 4
-result yet.
+check of the whole insertion delay covers both levels: in run closure it
+gave 134.4 to 420.9 ps at SS over all 19,494 flop and SRAM clock pins, the
+latest in ``u_part3``, against 595 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -425,8 +426,11 @@ Floorplan
 The die holds two columns of two partitions either side of a vertical spine.
 The west copies are placed R0 and the east copies MY, so that every
 partition's pins face the spine. A band of 5.4 um along the south edge holds
-the event and verdict port registers (T1 and T4), and one along the north
-edge the AHB-Lite slave and the register block. Between the north and south
+the port buffers and most of the event and verdict port registers (T1 and
+T4); the placer takes part of those of group 2 some 20 to 35 um up the spine
+and those of group 3 to its centre, and their own clock tree keeps all of
+them together. A band along the north edge holds the AHB-Lite slave and
+the register block. Between the north and south
 partitions of each column is a channel of 2.16 um, which is kept for routing.
 
 .. list-table::
@@ -522,9 +526,16 @@ below its taps.
   the slow view gives. BUFx2 delay buffers go ahead of a tap whose registers
   are early, or ahead of both pair buffers while a tap is late, to within
   10 ps.
+* The event and verdict port registers (T1 and T4) have a tap and a tree of
+  their own, balanced like the others, so that their mean arrival, from
+  which the port budgets count, is on the same target. In run closure their
+  clock lay within 32.0 ps of their mean at SS (limit 41.65 ps), and the
+  clock-pin slew at TT was at most 36.4 ps (limit 60 ps).
 
 The share of the 595 ps cap outside the partition is 300 ps to each
-partition's ``clk`` pin. The routed L = 4 top has no clock figures yet. In run
+partition's ``clk`` pin. In the routed L = 4 top (run closure) the clock tree
+gave 108.0 to 186.1 ps to the partition clock pins at its own estimate after
+the tree, earliest at FF and latest at SS. In run
 top-cts (L = 3) the partition clock pins were reached in 85.5 to 165.6 ps,
 earliest at FF and latest at SS, and the trunk held 20 delay buffers. In run
 first-pass (L = 3) the insertion delay to all 15,742 flop and SRAM clock pins
@@ -780,9 +791,11 @@ at four points 3 um apart (*Implementation plan*, Power).
      - 140, on one strap under each pad
 
 The bump positions are those of the L = 4 die. The plan estimates the top's
-drop at about 1.1% against its 2.5% share, and no L = 4 top run has measured
-it yet. In run first-pass (L = 3, with the bump plan of that die) the top's
-worst drop was 1.52% (VSS).
+drop at about 1.1% against its 2.5% share. The sign-off run of the routed L =
+4 top (run closure) reads 2.05% on VSS and 1.39% on VDD, estimates resting on
+the SRAM's typical-only view; VSS has fewer bumps and feed points than VDD.
+In run first-pass (L = 3, with the bump plan of that die) the top's worst
+drop was 1.52% (VSS).
 
 Signature-match ECO
 -------------------

@@ -118,3 +118,21 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 23 router violations, 10 shorts
      - die 56,239
+   * - closure
+     - sfb_top
+     - GDS and a full sign-off run with ``--record``; 28 checks pass, routing open
+     - +14.0
+     - 0
+     - +15.8
+     - 0
+     - 2 spacing violations (sign-off), 11 in the router's report
+     - die 56,239
+   * - closure
+     - sfb_part_eco
+     - routed clean without the clock buffers; the clean-up stage with them failed its unrouted-net check
+     - +10.5 (placement)
+     - 0
+     - +10.9 (placement)
+     - 0
+     - 0 (without the clock buffers)
+     - 2,874 cells added

@@ -1,0 +1,163 @@
+Closure
+=======
+
+Runs that took the full-size top and the signature-match ECO further, each
+read at global route or after the router before the next was started. The
+flow files are those of the commit that carries this record; figures of
+runs that were stopped name the change that followed them.
+
+Top: clock trunk, taps and port registers
+------------------------------------------
+
+The full-size run (see *Full size*) failed sign-off on three things, each
+traced to its cause in the routed database:
+
+- Routing: the south tap, the root of its tree, five delay buffers ahead of
+  it and the south pair buffer all stood within 2.5 x 2 um of the spine at
+  (104, 69) um, where the pair's double-spaced clock wires leave the spine
+  for the partitions' ``clk`` pins. Every remaining router violation lay
+  there.
+- Port skew: the placer put the event port registers of groups 2 and 3 up
+  the spine towards its centre. On the taps nearest their heights they were
+  clocked 55 ps after those in the band (about 365 against 310 ps at SS), and
+  25 of the 295 port registers fell more than 41.65 ps before the mean.
+- Clock slew: one leaf buffer of the north band's tree stood in the spine 70
+  um below and 60 um west of the nine statistics registers that it drove,
+  which saw 67.9 ps at TT.
+
+The clock script now (1) puts the taps of the pairs 5.4 um nearer the centre
+than the pair buffers, and each further delay buffer ahead of a trunk buffer
+0.54 um further along the trunk; (2) moves a leaf buffer more than 15 um from
+the middle of its registers to that middle, with the tree builder's dummy
+loads; (3) hangs the event and verdict port registers on a sixth tap of their
+own, balanced like the other taps, so that one tree holds them together.
+
+Two other attempts were made and dropped:
+
+- Port registers held in the band beside their pins during placement. The
+  port skew was then settled (their clock spread 11 ps at SS at the clock
+  tree), but the hold repair for the event inputs put about 1,900 buffers
+  into the band with them (the input budgets count from the mean arrival, and
+  the 5% derates part the two clock paths by tens of ps), the band between
+  x = 60 and 160 um filled to 85%, and the router left 411 violations there
+  (all at x = 138 to 156 um, y = 0 to 6 um) after four rounds. The run was
+  stopped in its second pass.
+- The same with the port registers' tap balanced on its own: the band still
+  took 2,191 hold buffers, and setup at global route fell to -52.3 ps on the
+  statistics read path (``counter_select`` to ``group_value``).
+
+Two tool effects were found on the way. The tree builder's root nets carry
+a double-spacing rule; with the sixth tree climbing the spine from the band,
+the first global route round overflowed on M6 and M7 in the spine (27 after
+ten iterations), and the trees' own nets now take the default rule (the trunk
+keeps its double spacing). And the taps, left as PLACED, had been moved by
+the legalisation after the trees: the band taps 15 um up the spine and the
+pairs' taps back beside the pair buffers, so the first two runs here did not
+have their taps where the script put them. The trunk buffers and taps are now
+FIRM from their first legalisation.
+
+.. code-block:: text
+
+   run                               place     cts      global route   overflow
+   full-size (before)                +2.2      +3.7     +20.4 / +17.4   0
+   port registers in the band       +21.9      +2.5     +15.8 / +22.1   0
+   band, port tap                   +21.9       n/a     -52.3 / +22.9   0
+   port tap, taps held in place      +2.2       n/a     +13.7 / +22.4   0
+
+(setup at SS / hold at FF in ps; "n/a" where the stage's slack was not read.)
+
+Signature-match ECO: placement density
+--------------------------------------
+
+The placer counts a fixed cell at the target density times its area. At a
+target of 0.7 the module packed the central band from 50% to 80 to 88% in 5
+um bins, and the router left 107 violations there. Two targets were tried:
+
+.. code-block:: text
+
+   target   setup SS   hold FF   wire (GR)    overflow   router, 6 rounds + second pass
+   0.70      +16.0      +10.7    301,731 um    0          60, then 107 on 52 nets
+   0.25      -17.9      +13.4    334,657 um   14          stopped at global route
+   0.50      +10.5      +10.9    305,728 um    0          13, then 13 on 16 nets
+
+At 0.25 the module spread over the whole logic area and into the north SRAMs'
+pin edge, where global routing overflowed. At 0.5 (with the
+routability-driven mode, which widened no cell) the densest 5 um bin held
+84%, and 12 of the 13 violations left sit in one spot of the central band, x
+= 83 to 85 um, y = 66 to 69 um, where a new clock gate's net meets module
+nets and a frozen clock leaf. A scripted stage then takes up the wires of
+every net with a pin within 2 um of a violation and routes again.
+
+The clean-up stage then put 64 clock buffers (BUFx4) under the 32 clock gates
+of the module with more than 12 registers, which brought the estimated clock
+slew of the module's registers at SS from 202.7 ps (routed, extracted) to
+68.4 ps (placement estimate), with the latest register at 374.9 ps. Its route
+ended with 0 router violations, but the stage's check for unrouted nets
+failed and the database was not kept. The buffers' new nets had most likely
+no global route guides, which the router needs: the stage now makes its
+edits inside an incremental global route and writes the database before the
+check. That form has not been run.
+
+Top: the routed run
+-------------------
+
+With the port tap, the taps held in place and the tree nets on the default
+rule, global routing had no overflow, +13.7 ps of setup at SS and +22.4 ps of
+hold at FF. The router left 9 violations after four rounds and 11 on 9 nets
+after the second pass, of two kinds only: M4 wires against the abstract of
+the mirrored east partitions at their edge (x = 109.23 um), where the
+copies' M4 pins lie 12 nm off the top's M4 tracks, and M3 wires against the
+power straps in the spine at x = 104.5 um. The timing ECO swapped 126 cells
+to LVT. The full sign-off run with ``--record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2856 s
+   PASS  lvs          7 of 7 items passed, 728 s
+   PASS  slack        36 of 36 items passed, 492 s
+   OPEN  routing      5 of 7 items passed, 543 s
+         fail rules/Metal_Spacing/M3: 1 ...: VDD and net2779 at 105.791 18.630 um
+         fail rules/Metal_Spacing/M4: 1 ...: inst:u_part2 and net379 at 109.262 60.588 um
+   FAIL  clocks       16 of 17 items passed, 703 s
+         fail pending/*: nothing fails under the pending row sfb_top:clocks: remove the row
+   SIGNOFF FAIL sfb_top (not signed off): 28 passed; failed: clocks; open: routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-size
+     - closure
+   * - setup, hold (top, partitions by their views)
+     - +1.1 ps, +17.2 ps
+     - +14.0 ps, +15.8 ps
+   * - port-register skew at SS, clock-pin slew at TT
+     - 43.7 ps, 67.9 ps
+     - 32.0 ps, 36.4 ps
+   * - routing violations read by sign-off
+     - 33
+     - 2
+   * - DRC, LVS
+     - not run
+     - clean, clean
+   * - static drop (VSS, VDD), power
+     - 2.05%, 153.4 mW
+     - 2.05%, 1.39%, 154.0 mW (estimates)
+   * - lines, branches, mutants, control mutants
+     - not run
+     - 98.7%, 98.7%, 28 of 30, 20 of 20
+
+The project's own checks on this layout, with the signed partition:
+
+.. code-block:: text
+
+   flat: sfb_top func slow: setup wns 18.1 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top func fast: setup wns 267.4 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+   flat: sfb_top shift slow: setup wns 343.8 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top shift fast: setup wns 557.4 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+   insertion: 19494 clock pins from 134.4 to 420.9 ps, latest at u_part3/g_level[3].g_set[1].u_pipe.h2_data[24]_reg/CLK
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
+
+Next for the top: the two spacing violations, by a stage that takes up the
+wires of the nets near each and routes them again, as the ECO's clean-up
+stage does, followed by the final stage and a sign-off run.

@@ -22,20 +22,27 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
 - The full-size partition (`sfb_part`, L = 4) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
   of commit 9670fbc, RTL of commit 13ab29e).
-- The full-size top (`sfb_top`) is routed to GDS, and its timing and layout
-  checks ran at commit 7cd6c6f (run full-size): slack, electrical, IR, power,
-  placement, grid, macros and the constraint checks pass, with setup +1.1 ps
-  at SS and hold +17.2 ps at FF. It is **not signed off**: 23 router
-  violations and 10 shorts remain in the spine where the clock trunk turns to
-  the south partitions' clock pins, the port registers' skew is 43.7 ps
-  against 41.65 ps, and 8 statistics-counter clock pins reach 67.9 ps of
-  slew at TT against 60 ps. DRC, LVS, the function and logic groups and the
-  record row have not been run on this layout. Flat timing and the insertion
-  delay (132.9 to 419.2 ps against 595 ps) were run on it.
+- The full-size top (`sfb_top`) is routed to GDS and its full sign-off run
+  with `--record` was made on it (run closure, flow files of commit 284d795):
+  28 checks pass, among them DRC, LVS, slack (setup +14.0 ps at SS, hold
+  +15.8 ps at FF), clocks (port-register skew 32.0 ps against 41.65 ps, clock
+  slew 36.4 ps at TT), electrical, IR (2.05%), power, the function and logic
+  groups and the goals. Flat timing over both levels is clean (setup +18.1 ps
+  at SS, hold +11.2 ps at FF) and the insertion delay is 134.4 to 420.9 ps
+  against 595 ps. It is **not signed off**: the routing check finds 2
+  spacing violations (one M3 wire against a VDD strap in the spine, one M4
+  wire against the abstract of a mirrored east partition), which stand in
+  `signoff/pending`. The run printed SIGNOFF FAIL only because the pending
+  list still held the clock row that this layout closed; that row is now
+  removed, which leaves the routing row as the one open item.
 - The signature-match ECO has its patch, its bench (all runs pass on the
-  patched copy at both levels), its layout stage and its sign-off
-  configurations. Its partition layout is routed with 107 router violations
-  left on 52 nets after two passes, and neither ECO level has a sign-off run. `make handoff` has not been
+  patched copy at both levels), its layout stage, a clean-up stage and its
+  sign-off configurations. Its partition layout routed with 0 router
+  violations, but with up to 202.7 ps of clock slew at SS on the module's
+  registers. The clean-up stage that puts clock buffers under the module's
+  clock gates then routed to 0 router violations but failed its check for
+  unrouted nets; the likely cause, the buffers' new nets having no global
+  route guides, is mended in the stage, which has not been run again. Neither ECO level has a sign-off run, and `make handoff` has not been
   run at L = 4.
 
 What is open stands in `signoff/pending` with its figure and cause.
@@ -68,19 +75,21 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing and clocks, with the timing and layout groups only | full-size, 7cd6c6f |
-| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | full-size, 7cd6c6f |
-| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | full-size, 7cd6c6f |
-| core clock | 833 ps, setup at SS, hold at FF | setup +1.1 ps, hold +17.2 ps, extracted, partitions by their views | full-size, 7cd6c6f |
-| electrical | slew 0.32 ns, capacitance, fanout | no violation (16 pins up to 0.445 ns at L = 3) | full-size, 7cd6c6f |
-| clocks | port-register skew at most 41.65 ps, clock slew at most 60 ps | skew 43.7 ps (25 of 295 port registers over); 8 pins up to 67.9 ps at TT | full-size, 7cd6c6f |
-| routing | no violation | 23 router violations and 10 shorts, in the spine at 103 to 105 um across, 48 to 78 um up | full-size, 7cd6c6f |
-| flat timing | no violation at SS and FF in both modes | no violation: func setup +1.1 ps (SS), hold +11.2 ps (FF); shift setup +337.7 ps, hold +11.2 ps; the scan-input miss of L = 3 is gone | full-size (`make check-flat`), 7cd6c6f |
-| insertion delay | at most 595 ps to any flop or SRAM clock pin | 132.9 to 419.2 ps at SS over 19,494 clock pins | full-size (`make check-insertion`), 7cd6c6f |
-| static IR drop | 2.5% per rail at the top | 2.05%, an estimate | full-size, 7cd6c6f |
-| power | | 153.4 mW at the workload, an estimate | full-size, 7cd6c6f |
+| sign-off | SIGNOFF PASS | 28 checks pass; routing open with 2 spacing violations (the printed verdict was SIGNOFF FAIL on a stale pending row, since removed) | closure, 284d795 |
+| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | closure, 284d795 |
+| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | closure, 284d795 |
+| core clock | 833 ps, setup at SS, hold at FF | setup +14.0 ps, hold +15.8 ps, extracted, partitions by their views | closure, 284d795 |
+| electrical | slew 0.32 ns, capacitance, fanout | no violation | closure, 284d795 |
+| clocks | port-register skew at most 41.65 ps, clock slew at most 60 ps | skew 32.0 ps (0 of 295 port registers over); slew 36.4 ps at TT | closure, 284d795 |
+| routing | no violation | 2 spacing violations (M3 against a VDD strap in the spine; M4 against the abstract of u_part2) | closure, 284d795 |
+| DRC, LVS | clean | DRC clean (258 rules), LVS clean | closure, 284d795 |
+| flat timing | no violation at SS and FF in both modes | no violation: func setup +18.1 ps (SS), hold +11.2 ps (FF); shift setup +343.8 ps, hold +11.2 ps | closure (`make check-flat`), 284d795 |
+| insertion delay | at most 595 ps to any flop or SRAM clock pin | 134.4 to 420.9 ps at SS over 19,494 clock pins | closure (`make check-insertion`), 284d795 |
+| static IR drop | 2.5% per rail at the top | 2.05% (VSS), 1.39% (VDD), estimates | closure, 284d795 |
+| power | | 154.0 mW at the workload, an estimate | closure, 284d795 |
+| coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 28 of 30 (93.3%), 20 of 20 in control | closure, 284d795 |
 | scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070 | full-size (placement) |
-| DRC, LVS, record, SLVT share | clean, within 2%, at most 35% | not run on this layout | open |
+| SLVT share | at most 35% | 0 of 16,555 cells (0.0%) | closure (`make check-slvt`), 284d795 |
 
 ### Signature-match ECO
 
@@ -89,7 +98,9 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | bench on the patched copy | every run passes | 12 of 12 runs pass at the top and at the partition | bench runs at commit 42a8b22 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | bench runs at commit 42a8b22 |
 | mutants of the new logic | killed | 3 drawn in `sfb_match`, 3 caught; 28 of 30 and 20 of 20 overall | mutant run at commit 42a8b22 |
-| layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked; setup +16.0 ps, hold +10.7 ps after placement (estimated) | eco stage, 48cc77a |
+| layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked at a target density of 0.5; setup +10.5 ps, hold +10.9 ps after placement (estimated) | closure, 6de5b8c |
+| routing of the ECO | no violation | 13 router violations after two passes; 0 after the clean-up stage without the clock buffers; the stage with them failed its unrouted-net check | closure, 6de5b8c |
+| clock slew of the module's registers | at most 60 ps at TT | up to 202.7 ps at SS on the routed layout without the clock buffers; 68.4 ps at SS after placement with them (estimated) | closure, 6de5b8c |
 | sign-off, partition and top | SIGNOFF PASS | not run | open |
 
 ## Building
