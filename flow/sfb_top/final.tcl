@@ -3,7 +3,7 @@ source flow/sfb_top/setup.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
-load_stage route flow/sfb_top/func.sdc $hardened_blocks
+load_stage route_clean flow/sfb_top/func.sdc $hardened_blocks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # threshold swaps of the timing ECO

@@ -33,8 +33,10 @@ TOP_GRT_INPUTS := $(TOP)/cts.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sf
   flow/sfb_top/global_route.tcl
 TOP_ROUTE_INPUTS := $(TOP)/global_route.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl \
   flow/sfb_top/route.tcl
+TOP_CLEAN_INPUTS := $(TOP)/route.odb $(TOP)/reports/route_drc.rpt $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) \
+  flow/sfb_top/setup.tcl flow/sfb_top/route_clean.tcl
 TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) flow/sfb_top/setup.tcl flow/lib/eco.tcl
-TOP_FINAL_INPUTS := $(TOP)/route.odb $(TOP)/eco_swaps.txt $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) \
+TOP_FINAL_INPUTS := $(TOP)/route_clean.odb $(TOP)/eco_swaps.txt $(TOP_PART_VIEWS) $(TOP_LIB) $(TOP_SDC) \
   flow/lib/threshold_swaps.tcl flow/sfb_top/setup.tcl flow/sfb_top/final.tcl
 
 # The partition's own layout once it has one, else an empty cell of its name.
@@ -42,7 +44,7 @@ PART_GDS := $(wildcard $(PART)/final.gds)
 TOP_GDS_INPUTS := $(TOP)/final.def $(TOP_PART_VIEWS) $(PART_GDS) flow/lib/platform.tcl flow/lib/views.tcl \
   flow/sfb_top/setup.tcl flow/sfb_top/gds.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top views-top signoff-top power-sources-top ci-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top route-clean-top final-top views-top signoff-top power-sources-top ci-top
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -50,6 +52,7 @@ place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
+route-clean-top: $(TOP)/route_clean.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
 
@@ -96,14 +99,22 @@ $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,$(TOP)/logs/route.log,$(TOP_OPENROAD) flow/sfb_top/route.tcl)
 
-# timing ECO on the routed database, by threshold swaps that the final stage applies
+# the router's last violations, with the M4 beside the partitions' pin edges held back
+$(TOP)/route_clean.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP_CLEAN_INPUTS))
+
+$(TOP)/route_clean.odb: $(TOP)/route_clean.stamp
+	$(call run,$(TOP)/logs/route_clean.log,$(TOP_OPENROAD) flow/sfb_top/route_clean.tcl)
+
+# timing ECO on the routed database, by threshold swaps that the final stage applies to the
+# cleaned-up database; a swap keeps the cell's layout, and the clean-up moves no cell
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP_ECO_INPUTS))
 
 $(TOP)/eco_swaps.txt: $(TOP)/eco.stamp
 	$(call run,$(TOP)/logs/eco.log,env BLOCK=sfb_top $(TOP_OPENROAD) flow/lib/eco.tcl)
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(TOP)/eco_swaps.txt FORCE
+$(TOP)/final.stamp: $(TOP)/route_clean.odb $(TOP)/eco_swaps.txt FORCE
 	$(call stamp,$(TOP_FINAL_INPUTS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
