@@ -12,7 +12,10 @@ their pins facing it. Ports, registers and behaviour are specified in
 
 Figures come from the runs named, each recorded in the run records. Run
 *full-size* is the partition at four hash levels (L = 4), built to GDS and
-signed off with SIGNOFF PASS. Runs *top-cts* and *first-pass* built the top at
+signed off with SIGNOFF PASS. Run *route-clean* (recorded in *Closure*) is the
+L = 4 top on that partition, signed off with SIGNOFF PASS; run *closure* is the
+same layout before its last router violations were cleaned up, whose clock
+tree and placement it keeps. Runs *top-cts* and *first-pass* built the top at
 L = 3 on a smaller die, and their top figures are given only where no L = 4
 figure exists yet. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and
 hold at the fast corner (FF, 0.77 V, 0 C), with 5% derates, 25 ps of setup and
@@ -296,8 +299,8 @@ the ``clk`` pin without a driver, and the typical view gives 115.1 to
 Against the partition's 250 ps share, the latest sink of the slow view,
 232.7 ps, is 17.3 ps inside. Counted with the driving cell, the mean is
 4.4 ps inside the share and the latest register 29.3 ps over it. The top's
-check of the whole insertion delay covers both levels: in run closure it
-gave 134.4 to 420.9 ps at SS over all 19,494 flop and SRAM clock pins, the
+check of the whole insertion delay covers both levels: in run route-clean it
+gave 134.4 to 421.1 ps at SS over all 19,494 flop and SRAM clock pins, the
 latest in ``u_part3``, against 595 ps.
 
 Port budgets
@@ -528,9 +531,9 @@ below its taps.
   10 ps.
 * The event and verdict port registers (T1 and T4) have a tap and a tree of
   their own, balanced like the others, so that their mean arrival, from
-  which the port budgets count, is on the same target. In run closure their
-  clock lay within 32.0 ps of their mean at SS (limit 41.65 ps), and the
-  clock-pin slew at TT was at most 36.4 ps (limit 60 ps).
+  which the port budgets count, is on the same target. In run route-clean
+  their clock lay within 31.7 ps of their mean at SS (limit 41.65 ps), and
+  the clock-pin slew at TT was at most 36.6 ps (limit 60 ps).
 
 The share of the 595 ps cap outside the partition is 300 ps to each
 partition's ``clk`` pin. In the routed L = 4 top (run closure) the clock tree
@@ -792,7 +795,7 @@ at four points 3 um apart (*Implementation plan*, Power).
 
 The bump positions are those of the L = 4 die. The plan estimates the top's
 drop at about 1.1% against its 2.5% share. The sign-off run of the routed L =
-4 top (run closure) reads 2.05% on VSS and 1.39% on VDD, estimates resting on
+4 top (run route-clean) reads 2.05% on VSS and 1.39% on VDD, estimates resting on
 the SRAM's typical-only view; VSS has fewer bumps and feed points than VDD.
 In run first-pass (L = 3, with the bump plan of that die) the top's worst
 drop was 1.52% (VSS).

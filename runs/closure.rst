@@ -96,7 +96,27 @@ ended with 0 router violations, but the stage's check for unrouted nets
 failed and the database was not kept. The buffers' new nets had most likely
 no global route guides, which the router needs: the stage now makes its
 edits inside an incremental global route and writes the database before the
-check. That form has not been run.
+check. That form was then run (flow files of commit 0576872): 0 router
+violations, no unrouted net, but the final stage's extraction read
+
+.. code-block:: text
+
+   clock slow: registers 238.8 to 519.1 ps, mean 269.8, SRAMs 214.8 to 239.0 ps, register clock slew up to 466.9 ps
+   clock slow: the 530 registers of u_match 248.8 to 519.1 ps
+   slack slow setup: worst -139.3 ps, total -2168.7 ps, 98 endpoints failing
+   slack fast hold: worst -121.0 ps, total -2589.4 ps, 92 endpoints failing
+
+The worst setup path starts at ``u_match.signature[64]_reg``, clocked at
+409.7 ps against 229.4 ps at its frozen end; the worst hold paths end at
+module registers clocked at up to 370.7 ps at FF. Each gate drives its
+buffers across the central band, and the buffers add a level. Frozen paths
+lost slack too: ``u_regs.access_addr`` to ``u_regs.cfg_rdata`` through the
+module's read-back (-90.9 ps), and ``u_hash.signature`` to ``bin_index``
+(-86.4 ps), whose launching register's leaf now carries the module's clock
+loads (290.2 ps against at most 279.3 ps in the frozen partition). The stage
+now clones each gate with more than 12 registers into copies at the middle
+of each group of at most 12, on the gate's own clock net, and repairs the
+module's own cells and nets with the frozen ones dont_touch.
 
 Top: the routed run
 -------------------
@@ -158,6 +178,85 @@ The project's own checks on this layout, with the signed partition:
    insertion: 19494 clock pins from 134.4 to 420.9 ps, latest at u_part3/g_level[3].g_set[1].u_pipe.h2_data[24]_reg/CLK
    slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
 
-Next for the top: the two spacing violations, by a stage that takes up the
-wires of the nets near each and routes them again, as the ECO's clean-up
-stage does, followed by the final stage and a sign-off run.
+Top: the last router violations
+-------------------------------
+
+The router's 11 violations on 9 nets (run above) were read in the routed
+database:
+
+- At the pin edge of the mirrored east partitions (x = 109.296 um), the
+  nets into the partitions' M2 pins came down from M6 in a via stack on the
+  last M3 track before the edge (x = 109.197 um), and its M4 landing ended
+  68 nm from the partition's M4 blockage. The abstract blocks the whole of
+  M4, so the blockage counts as wide metal, and M4's spacing table wants 72
+  nm from wide metal.
+- In the spine, wires beside the 90 nm M3 landings of the M2-to-M5 supply
+  vias under the M5 straps (x = 104.445 to 104.535 um).
+
+A scripted stage, ``flow/sfb_top/route_clean.tcl``, runs between routing and
+the final stage. It puts an M4 blockage 0.1 um wide outside each
+partition's pin edge, open for 0.1 um above and below each M4 pin, takes up
+the wires of the 266 nets with an M3, M4 or M5 point within reach of those
+strips and of every net of a cell within 2 um of a violation (1,175 nets in
+all), and routes them again with the rest of the layout kept:
+
+.. code-block:: text
+
+   route_clean: 11 violations in build/sfb_top/reports/route_drc.rpt
+   route_clean: 1175 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 2594.   (round 0)
+   [INFO DRT-0199]   Number of violations = 0.      (round 4)
+   route_clean: 0 violations left
+
+The stage took 23 minutes on seven threads. The threshold swaps of the timing
+ECO are still computed on the routed database before the clean-up, which
+moves no cell, and the final stage applies them to the cleaned-up one.
+
+The full sign-off run with ``--record`` on it (run route-clean, flow files of
+commit bbde476) ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 308 s
+   PASS  slack        36 of 36 items passed, 466 s
+   PASS  clocks       16 of 16 items passed, 625 s
+   PASS  lvs          7 of 7 items passed, 693 s
+   PASS  mutants      2 of 2 items passed, 2285 s
+   PASS  drc          3 of 3 items passed, 2970 s
+   SIGNOFF PASS sfb_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closure
+     - route-clean
+   * - router violations; routing violations read by sign-off
+     - 11; 2
+     - 0; 0
+   * - setup, hold (top, partitions by their views)
+     - +14.0 ps, +15.8 ps
+     - +13.5 ps, +16.0 ps
+   * - port-register skew at SS, clock-pin slew at TT
+     - 32.0 ps, 36.4 ps
+     - 31.7 ps, 36.6 ps
+   * - static drop (VSS, VDD), power
+     - 2.05%, 1.39%, 154.0 mW (estimates)
+     - 2.05%, 1.39%, 154.0 mW (estimates)
+   * - lines, branches, mutants
+     - 98.7%, 98.7%, 28 of 30
+     - 98.7%, 98.7%, 28 of 30
+
+The worst setup is now the scan path from ``scan_in[14]`` into
+``u_part3/scan_in[2]``, whose nets were among those routed again. The
+project's own checks on this layout, with the signed partition:
+
+.. code-block:: text
+
+   flat: sfb_top func slow: setup wns 17.5 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top func fast: setup wns 266.1 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+   flat: sfb_top shift slow: setup wns 344.8 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top shift fast: setup wns 558.9 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+   insertion: 19494 clock pins from 134.4 to 421.1 ps, latest at u_part3/g_level[3].g_set[1].u_pipe.h2_data[24]_reg/CLK
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
+   scan_shift: 20 chains of sfb_top shift 1070 bits each

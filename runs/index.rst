@@ -136,3 +136,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0 (without the clock buffers)
      - 2,874 cells added
+   * - closure (route-clean)
+     - sfb_top
+     - clean-up stage after routing, GDS and a full sign-off run with ``--record``, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - die 56,239

@@ -20,11 +20,11 @@ sfb_top,core_area_um2,55098.9
 sfb_top,die_area_um2,56239.1
 sfb_top,excepted_endpoints,348
 sfb_top,exceptions,14
-sfb_top,hold_slack_ns,0.015828
+sfb_top,hold_slack_ns,0.015976
 sfb_top,max_delays_ns,0.833
 sfb_top,period_ns,0.833
-sfb_top,power_mw,154.015
-sfb_top,setup_slack_ns,0.013962
+sfb_top,power_mw,154.016
+sfb_top,setup_slack_ns,0.013477
 sfb_top,synth_cells,10452
 sfb_top,timed_endpoints,10272
-sfb_top,wire_length_um,160902
+sfb_top,wire_length_um,160950

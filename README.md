@@ -17,33 +17,34 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been made.**
+**The frozen design is signed off at both levels. The signature-match ECO is not signed off, and release 1.0 has not been made.**
 
 - The full-size partition (`sfb_part`, L = 4) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
   of commit 9670fbc, RTL of commit 13ab29e).
-- The full-size top (`sfb_top`) is routed to GDS and its full sign-off run
-  with `--record` was made on it (run closure, flow files of commit 284d795):
-  28 checks pass, among them DRC, LVS, slack (setup +14.0 ps at SS, hold
-  +15.8 ps at FF), clocks (port-register skew 32.0 ps against 41.65 ps, clock
-  slew 36.4 ps at TT), electrical, IR (2.05%), power, the function and logic
-  groups and the goals. Flat timing over both levels is clean (setup +18.1 ps
-  at SS, hold +11.2 ps at FF) and the insertion delay is 134.4 to 420.9 ps
-  against 595 ps. It is **not signed off**: the routing check finds 2
-  spacing violations (one M3 wire against a VDD strap in the spine, one M4
-  wire against the abstract of a mirrored east partition), which stand in
-  `signoff/pending`. The run printed SIGNOFF FAIL only because the pending
-  list still held the clock row that this layout closed; that row is now
-  removed, which leaves the routing row as the one open item.
+- The full-size top (`sfb_top`) is **signed off**: its full sign-off run
+  with `--record` ended SIGNOFF PASS, 30 checks passed (run route-clean in
+  `runs/closure.rst`, flow files of commit bbde476, over the signed
+  partition), among them DRC, LVS, routing, slack (setup +13.5 ps at SS,
+  hold +16.0 ps at FF), clocks (port-register skew 31.7 ps against 41.65 ps,
+  clock slew 36.6 ps at TT), electrical, IR (2.05%), power and the goals.
+  Flat timing over both levels is clean (setup +17.5 ps at SS, hold +11.2 ps
+  at FF) and the insertion delay is 134.4 to 421.1 ps against 595 ps.
+- `make signoff` has not been run end to end from a clean checkout at L = 4:
+  each level's figures come from its stages and sign-off runs in a build
+  folder kept between working sessions, in which every stage reruns when the
+  content of its inputs changes.
 - The signature-match ECO has its patch, its bench (all runs pass on the
   patched copy at both levels), its layout stage, a clean-up stage and its
-  sign-off configurations. Its partition layout routed with 0 router
-  violations, but with up to 202.7 ps of clock slew at SS on the module's
-  registers. The clean-up stage that puts clock buffers under the module's
-  clock gates then routed to 0 router violations but failed its check for
-  unrouted nets; the likely cause, the buffers' new nets having no global
-  route guides, is mended in the stage, which has not been run again. Neither ECO level has a sign-off run, and `make handoff` has not been
-  run at L = 4.
+  sign-off configurations. Its partition layout with a BUFx4 level under the
+  module's clock gates routed with 0 router violations, but the final stage
+  read setup -139.3 ps at SS and hold -123.3 ps at FF: the module's registers
+  were clocked 248.8 to 519.1 ps after the port at SS, against 232.6 to
+  279.3 ps for the frozen ones, and 44 pins broke the slew limit. The
+  clean-up stage now clones the clock gates instead of buffering them and
+  repairs the module's own cells; that run had not ended at this commit.
+  Neither ECO level has a sign-off run, and `make handoff` has not been run
+  at L = 4.
 
 What is open stands in `signoff/pending` with its figure and cause.
 
@@ -75,21 +76,21 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | 28 checks pass; routing open with 2 spacing violations (the printed verdict was SIGNOFF FAIL on a stale pending row, since removed) | closure, 284d795 |
-| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | closure, 284d795 |
-| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | closure, 284d795 |
-| core clock | 833 ps, setup at SS, hold at FF | setup +14.0 ps, hold +15.8 ps, extracted, partitions by their views | closure, 284d795 |
-| electrical | slew 0.32 ns, capacitance, fanout | no violation | closure, 284d795 |
-| clocks | port-register skew at most 41.65 ps, clock slew at most 60 ps | skew 32.0 ps (0 of 295 port registers over); slew 36.4 ps at TT | closure, 284d795 |
-| routing | no violation | 2 spacing violations (M3 against a VDD strap in the spine; M4 against the abstract of u_part2) | closure, 284d795 |
-| DRC, LVS | clean | DRC clean (258 rules), LVS clean | closure, 284d795 |
-| flat timing | no violation at SS and FF in both modes | no violation: func setup +18.1 ps (SS), hold +11.2 ps (FF); shift setup +343.8 ps, hold +11.2 ps | closure (`make check-flat`), 284d795 |
-| insertion delay | at most 595 ps to any flop or SRAM clock pin | 134.4 to 420.9 ps at SS over 19,494 clock pins | closure (`make check-insertion`), 284d795 |
-| static IR drop | 2.5% per rail at the top | 2.05% (VSS), 1.39% (VDD), estimates | closure, 284d795 |
-| power | | 154.0 mW at the workload, an estimate | closure, 284d795 |
-| coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 28 of 30 (93.3%), 20 of 20 in control | closure, 284d795 |
-| scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070 | full-size (placement) |
-| SLVT share | at most 35% | 0 of 16,555 cells (0.0%) | closure (`make check-slvt`), 284d795 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | route-clean, bbde476 |
+| die area | at most 58,000 um2 | 56,239 um2 (211.680 x 265.680 um) | route-clean, bbde476 |
+| spine and channels | at most 12 um | 6.912 um spine, 2.160 um channel | route-clean, bbde476 |
+| core clock | 833 ps, setup at SS, hold at FF | setup +13.5 ps, hold +16.0 ps, extracted, partitions by their views | route-clean, bbde476 |
+| electrical | slew 0.32 ns, capacitance, fanout | no violation (worst slew 0.261 ns at FF) | route-clean, bbde476 |
+| clocks | port-register skew at most 41.65 ps, clock slew at most 60 ps | skew 31.7 ps at SS (0 of 295 port registers over); slew 36.6 ps at TT | route-clean, bbde476 |
+| routing | no violation | no violation (router and sign-off) | route-clean, bbde476 |
+| DRC, LVS | clean | DRC clean, LVS clean | route-clean, bbde476 |
+| flat timing | no violation at SS and FF in both modes | no violation: func setup +17.5 ps (SS), hold +11.2 ps (FF); shift setup +344.8 ps, hold +11.2 ps | route-clean (`make check-flat`), bbde476 |
+| insertion delay | at most 595 ps to any flop or SRAM clock pin | 134.4 to 421.1 ps at SS over 19,494 clock pins | route-clean (`make check-insertion`), bbde476 |
+| static IR drop | 2.5% per rail at the top | 2.05% (VSS), 1.39% (VDD), estimates | route-clean, bbde476 |
+| power | | 154.0 mW at the workload, an estimate | route-clean, bbde476 |
+| coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 28 of 30 (93.3%), 20 of 20 in control | route-clean, bbde476 |
+| scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070; all 20 shift through (`make check-scan`) | route-clean, bbde476 |
+| SLVT share | at most 35% | 0 of 16,555 cells (0.0%) | route-clean (`make check-slvt`), bbde476 |
 
 ### Signature-match ECO
 
@@ -99,8 +100,9 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | bench runs at commit 42a8b22 |
 | mutants of the new logic | killed | 3 drawn in `sfb_match`, 3 caught; 28 of 30 and 20 of 20 overall | mutant run at commit 42a8b22 |
 | layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked at a target density of 0.5; setup +10.5 ps, hold +10.9 ps after placement (estimated) | closure, 6de5b8c |
-| routing of the ECO | no violation | 13 router violations after two passes; 0 after the clean-up stage without the clock buffers; the stage with them failed its unrouted-net check | closure, 6de5b8c |
-| clock slew of the module's registers | at most 60 ps at TT | up to 202.7 ps at SS on the routed layout without the clock buffers; 68.4 ps at SS after placement with them (estimated) | closure, 6de5b8c |
+| routing of the ECO | no violation | 13 router violations after two passes; 0 after the clean-up stage, with and without the clock buffers | closure, 6de5b8c and 0576872 |
+| clock slew of the module's registers | at most 60 ps at TT | up to 202.7 ps at SS on the routed layout without the clock buffers; 466.9 ps at SS with them (routed, extracted) | closure, 6de5b8c and 0576872 |
+| timing of the routed ECO | setup at SS, hold at FF | setup -139.3 ps, hold -123.3 ps, 44 pins over the slew limit, with the clock buffers (the final stage's extraction) | closure, 0576872 |
 | sign-off, partition and top | SIGNOFF PASS | not run | open |
 
 ## Building
