@@ -38,7 +38,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
   patched copy at both levels), its layout stage, a clean-up stage and its
   sign-off configurations. Its partition layout with a BUFx4 level under the
   module's clock gates routed with 0 router violations, but the final stage
-  read setup -139.3 ps at SS and hold -123.3 ps at FF: the module's registers
+  read setup -139.3 ps at SS and hold -121.0 ps at FF: the module's registers
   were clocked 248.8 to 519.1 ps after the port at SS, against 232.6 to
   279.3 ps for the frozen ones, and 44 pins broke the slew limit. The
   clean-up stage now clones the clock gates instead of buffering them and
@@ -102,7 +102,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked at a target density of 0.5; setup +10.5 ps, hold +10.9 ps after placement (estimated) | closure, 6de5b8c |
 | routing of the ECO | no violation | 13 router violations after two passes; 0 after the clean-up stage, with and without the clock buffers | closure, 6de5b8c and 0576872 |
 | clock slew of the module's registers | at most 60 ps at TT | up to 202.7 ps at SS on the routed layout without the clock buffers; 466.9 ps at SS with them (routed, extracted) | closure, 6de5b8c and 0576872 |
-| timing of the routed ECO | setup at SS, hold at FF | setup -139.3 ps, hold -123.3 ps, 44 pins over the slew limit, with the clock buffers (the final stage's extraction) | closure, 0576872 |
+| timing of the routed ECO | setup at SS, hold at FF | setup -139.3 ps (SS), hold -121.0 ps (FF), 44 pins over the slew limit, with the clock buffers (the final stage's extraction) | closure, 0576872 |
 | sign-off, partition and top | SIGNOFF PASS | not run | open |
 
 ## Building
