@@ -260,3 +260,50 @@ project's own checks on this layout, with the signed partition:
    insertion: 19494 clock pins from 134.4 to 421.1 ps, latest at u_part3/g_level[3].g_set[1].u_pipe.h2_data[24]_reg/CLK
    slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
    scan_shift: 20 chains of sfb_top shift 1070 bits each
+
+Signature-match ECO: clock gate copies and repair
+-------------------------------------------------
+
+The clean-up stage with the clock gates cloned (flow files of commit
+5522696) put 32 copies on 33 gates, at most 12 registers to a gate, on the
+gates' own clock nets. At placement estimates the module's registers were
+clocked 248.6 to 357.4 ps at SS, with 112.8 ps of clock slew, and repair of
+the module's own cells and nets found little to do (setup +4.8 ps, one
+buffer, 11 cells resized, 3 hold buffers). The 3,280 nets of the module's
+cells lost their wires. The router held 13,720 violations after its first
+round, 81 from the seventh to the ninth, and 27 after ten (14 metal spacing,
+5 shorts, 4 end-of-line keep-out, 2 end-of-line spacing, one cut short, one
+cut spacing), in 90 minutes on eight threads. The final stage's extraction
+of that layout:
+
+.. code-block:: text
+
+   clock slow: the 530 registers of u_match 248.3 to 379.3 ps
+   clock slow: registers 238.7 to 379.3 ps, mean 267.1, register clock slew up to 145.6 ps
+   slack slow setup: worst -106.6 ps, total -3336.4 ps, 112 endpoints failing
+   slack fast hold: worst -36.8 ps, total -433.5 ps, 37 endpoints failing
+   eco_match_clock_gate_29/ENA           320.00  503.78 -183.78 (VIOLATED)
+
+Against the buffered layout, the module's latest register came 140 ps
+earlier, setup from the module's registers no longer leads, and hold at FF
+went from -121.0 to -36.8 ps. What leads now are frozen paths that the ECO
+runs through:
+
+- ``u_regs.access_addr`` to ``u_regs.cfg_rdata`` (-106.6 ps): the read-back
+  now passes the module's address decode and its 8 x 65-bit read mux in the
+  same cycle, nine cells after a tap inverter.
+- ``u_hash.signature`` to ``bin_index`` and to ``u_control.p2_touch``
+  (-104.1 and -75.9 ps): the signature registers now also drive the
+  module's compare logic through their taps.
+- Slew on the module's long nets (58 pins over 320 ps at SS, the worst the
+  enable of a gate copy, 503.8 ps): the routed nets run well past what the
+  placement estimates that repair used allowed for, in the central band that
+  the module shares with the hash and register blocks.
+
+These are limits of the ECO's logic placement and pipeline rather than of
+the router: the read-back and the compare each need a register stage or
+the module's cells need room away from the band, which is a change to the
+patch and to the layout stage. A second clean-up stage
+(``flow/sfb_part_eco/clean.tcl``) takes up the wires of the 842 nets near
+the 27 violations and routes them again; the final stage now reads its
+database; its run had not ended at this commit.

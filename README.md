@@ -35,16 +35,18 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
   folder kept between working sessions, in which every stage reruns when the
   content of its inputs changes.
 - The signature-match ECO has its patch, its bench (all runs pass on the
-  patched copy at both levels), its layout stage, a clean-up stage and its
-  sign-off configurations. Its partition layout with a BUFx4 level under the
-  module's clock gates routed with 0 router violations, but the final stage
-  read setup -139.3 ps at SS and hold -121.0 ps at FF: the module's registers
-  were clocked 248.8 to 519.1 ps after the port at SS, against 232.6 to
-  279.3 ps for the frozen ones, and 44 pins broke the slew limit. The
-  clean-up stage now clones the clock gates instead of buffering them and
-  repairs the module's own cells; that run had not ended at this commit.
-  Neither ECO level has a sign-off run, and `make handoff` has not been run
-  at L = 4.
+  patched copy at both levels), its layout stage, its clean-up stages and its
+  sign-off configurations, but it is **not signed off** and has no sign-off
+  run at either level. Its latest partition layout (clock gates cloned, at
+  most 12 registers each, flow files of commit 5522696) left 27 router
+  violations, and the final stage's extraction read setup -106.6 ps at SS,
+  hold -36.8 ps at FF and 58 pins over the slew limit. The worst paths are
+  frozen ones that the ECO now runs through: the register read-back through
+  the module's read mux, and the hash signature registers, which now also
+  drive the module's compare (see `runs/closure.rst`). Closing them needs a
+  change to the patch (a register stage in the read-back and the compare) or
+  room for the module away from the central band. `make handoff` has not
+  been run at L = 4, and release 1.0 has not been made.
 
 What is open stands in `signoff/pending` with its figure and cause.
 
@@ -100,9 +102,9 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | bench runs at commit 42a8b22 |
 | mutants of the new logic | killed | 3 drawn in `sfb_match`, 3 caught; 28 of 30 and 20 of 20 overall | mutant run at commit 42a8b22 |
 | layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked at a target density of 0.5; setup +10.5 ps, hold +10.9 ps after placement (estimated) | closure, 6de5b8c |
-| routing of the ECO | no violation | 13 router violations after two passes; 0 after the clean-up stage, with and without the clock buffers | closure, 6de5b8c and 0576872 |
-| clock slew of the module's registers | at most 60 ps at TT | up to 202.7 ps at SS on the routed layout without the clock buffers; 466.9 ps at SS with them (routed, extracted) | closure, 6de5b8c and 0576872 |
-| timing of the routed ECO | setup at SS, hold at FF | setup -139.3 ps (SS), hold -121.0 ps (FF), 44 pins over the slew limit, with the clock buffers (the final stage's extraction) | closure, 0576872 |
+| routing of the ECO | no violation | 27 router violations after the clean-up stage with the gate copies; 0 after the earlier clean-up stages, with and without a BUFx4 level under the gates | closure, 5522696; 6de5b8c and 0576872 |
+| clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 248.3 to 379.3 ps at SS with 145.6 ps of slew, against 232.6 to 279.3 ps for the frozen registers (gate copies); 248.8 to 519.1 ps and 466.9 ps with the BUFx4 level | closure, 5522696 and 0576872 |
+| timing of the routed ECO | setup at SS, hold at FF | setup -106.6 ps (SS), hold -36.8 ps (FF), 58 pins over the slew limit (gate copies); setup -139.3 ps, hold -121.0 ps with the BUFx4 level | closure, 5522696 and 0576872 |
 | sign-off, partition and top | SIGNOFF PASS | not run | open |
 
 ## Building
