@@ -303,7 +303,10 @@ runs through:
 These are limits of the ECO's logic placement and pipeline rather than of
 the router: the read-back and the compare each need a register stage or
 the module's cells need room away from the band, which is a change to the
-patch and to the layout stage. A second clean-up stage
-(``flow/sfb_part_eco/clean.tcl``) takes up the wires of the 842 nets near
-the 27 violations and routes them again; the final stage now reads its
-database; its run had not ended at this commit.
+patch and to the layout stage. A second clean-up stage (commit 430889f) took up the wires of the 842 nets
+near the 27 violations and routed again: 5,846 violations after its first
+round and 1,129 after its second, and then the router stopped in its third
+round with DRT-1231 (``u_draw.state[6]_reg/SI`` has no access point), on a
+net that the stage had not touched. The stage was taken out again, and the
+final stage reads the reroute stage's database, whose figures are those
+above.

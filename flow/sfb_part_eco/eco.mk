@@ -76,16 +76,8 @@ $(ECO)/eco_rerouted.stamp: $(ECO)/eco.odb FORCE
 $(ECO)/eco_rerouted.odb: $(ECO)/eco_rerouted.stamp
 	$(call run,$(ECO)/logs/reroute.log,$(ECO_OPENROAD) flow/sfb_part_eco/reroute.tcl)
 
-# a second clean-up round on what the reroute stage left
-$(ECO)/eco_clean.stamp: $(ECO)/eco_rerouted.odb FORCE
-	$(call stamp,$(ECO)/eco_rerouted.odb $(ECO)/reports/eco_reroute_drc.rpt $(FLOW_LIB) $(PART_SDC) $(ECO_SETUP) \
-	  flow/sfb_part_eco/clean.tcl)
-
-$(ECO)/eco_clean.odb: $(ECO)/eco_clean.stamp
-	$(call run,$(ECO)/logs/clean.log,$(ECO_OPENROAD) flow/sfb_part_eco/clean.tcl)
-
-$(ECO)/final.stamp: $(ECO)/eco_clean.odb FORCE
-	$(call stamp,$(ECO)/eco_clean.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
+$(ECO)/final.stamp: $(ECO)/eco_rerouted.odb FORCE
+	$(call stamp,$(ECO)/eco_rerouted.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
 	  $(ECO_SETUP) flow/sfb_part_eco/final.tcl)
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.stamp

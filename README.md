@@ -35,7 +35,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
   folder kept between working sessions, in which every stage reruns when the
   content of its inputs changes.
 - The signature-match ECO has its patch, its bench (all runs pass on the
-  patched copy at both levels), its layout stage, its clean-up stages and its
+  patched copy at both levels), its layout stage, a clean-up stage and its
   sign-off configurations, but it is **not signed off** and has no sign-off
   run at either level. Its latest partition layout (clock gates cloned, at
   most 12 registers each, flow files of commit 5522696) left 27 router
