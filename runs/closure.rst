@@ -310,3 +310,38 @@ round with DRT-1231 (``u_draw.state[6]_reg/SI`` has no access point), on a
 net that the stage had not touched. The stage was taken out again, and the
 final stage reads the reroute stage's database, whose figures are those
 above.
+
+The partition's sign-off run on that layout (``make signoff-part-eco``,
+flow files of commit 765aba6, without ``--record``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 165 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   FAIL  electrical   7 of 13 items passed, 211 s
+         fail slew/func/SS: 58 pins over; worst eco_match_clock_gate_29/ENA 0.5038 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.10664 ns (at least 0), u_regs.access_addr[1]_reg/QN to u_regs.cfg_rdata[9]_reg/D; 112 of 10340 endpoints miss
+         fail hold/func/FF: -0.036773 ns (at least 0), g_level[1].g_set[1].u_pipe.p5_data[34]_reg/QN to g_level[1].g_set[1].u_pipe.p5_low_select_to_p[4]_reg/SI; 41 of 10340 endpoints miss
+   FAIL  lvs          6 of 7 items passed, 255 s
+         fail shorts: 3 shorts: VSS to _22607_, _22625_ to u_match._0393_ to u_match._2230_, net2457 to net2617
+   FAIL  clocks       5 of 10 items passed, 359 s
+         fail port_skew/func/SS/clk: 0.088829 ns (at most 0.04165), u_match.signature[99]_reg/CLK at 0.3559, mean 0.2671; 3 of 132 port registers over
+         fail slew/func/TT: 120 ps (at most 60), u_match.signature[333]_reg/CLK; 142 of 4809 pins over
+   FAIL  routing      4 of 16 items passed, 840 s
+   FAIL  drc          3 of 6 items passed, 924 s
+   PASS  mutants      2 of 2 items passed, 942 s
+   PASS  ir           2 of 2 items passed, 1116 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sfb_part_eco (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record
+
+The frozen table (ports, pins, pin order, outline, placement, clock tree)
+and equivalence with the resynthesized patched RTL hold, as do the bench,
+coverage, mutants, power, IR and the ECO's goals on added, moved, removed and
+resized cells. The router's 27 violations stand as routing, DRC (6 markers
+in M4 spacing and bends, at x = 60 to 85 um) and LVS (3 shorts) failures.
+The clock slew at TT and the skew of the port registers come from the
+module's registers (``u_match.signature``), whose gate copies still drive
+groups spread over tens of microns. The record row was not written, since
+the run was made without ``--record``.

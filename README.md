@@ -36,11 +36,15 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
   content of its inputs changes.
 - The signature-match ECO has its patch, its bench (all runs pass on the
   patched copy at both levels), its layout stage, a clean-up stage and its
-  sign-off configurations, but it is **not signed off** and has no sign-off
-  run at either level. Its latest partition layout (clock gates cloned, at
-  most 12 registers each, flow files of commit 5522696) left 27 router
-  violations, and the final stage's extraction read setup -106.6 ps at SS,
-  hold -36.8 ps at FF and 58 pins over the slew limit. The worst paths are
+  sign-off configurations, but it is **not signed off**. Its latest
+  partition layout (clock gates cloned, at most 12 registers each, flow
+  files of commit 5522696) left 27 router violations, and its sign-off run
+  (flow files of commit 765aba6) ended SIGNOFF FAIL: 23 checks pass, among
+  them the frozen table, equivalence, the bench, coverage, mutants, IR and
+  the ECO's goals; routing, DRC, LVS (3 shorts), slack (setup -106.6 ps at
+  SS, hold -36.8 ps at FF), clocks (slew 120 ps at TT, port skew 88.8 ps)
+  and electrical (58 pins over the slew limit at SS) fail. The top has not
+  been reassembled over it. The worst paths are
   frozen ones that the ECO now runs through: the register read-back through
   the module's read mux, and the hash signature registers, which now also
   drive the module's compare (see `runs/closure.rst`). Closing them needs a
@@ -105,7 +109,9 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | routing of the ECO | no violation | 27 router violations after the clean-up stage with the gate copies; 0 after the earlier clean-up stages, with and without a BUFx4 level under the gates | closure, 5522696; 6de5b8c and 0576872 |
 | clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 248.3 to 379.3 ps at SS with 145.6 ps of slew, against 232.6 to 279.3 ps for the frozen registers (gate copies); 248.8 to 519.1 ps and 466.9 ps with the BUFx4 level | closure, 5522696 and 0576872 |
 | timing of the routed ECO | setup at SS, hold at FF | setup -106.6 ps (SS), hold -36.8 ps (FF), 58 pins over the slew limit (gate copies); setup -139.3 ps, hold -121.0 ps with the BUFx4 level | closure, 5522696 and 0576872 |
-| sign-off, partition and top | SIGNOFF PASS | not run | open |
+| frozen table, equivalence | held | frozen 7 of 7 (ports, pins, pin order, outline, placement, clock tree), equivalence 6 of 6 | sign-off run, 765aba6 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; routing, DRC, LVS, slack, clocks, electrical fail | sign-off run, 765aba6 |
+| sign-off, top | SIGNOFF PASS | not run: the top has not been reassembled over the ECO partition | open |
 
 ## Building
 
