@@ -350,25 +350,44 @@ take it and the outline, pins, SRAM placement and port budgets stay as frozen.
 Its logic is one new module, ``sfb_match``, with the eight entries and their
 enable bits, the 64-bit comparators, the match tags from P2 to P7 and the read
 data of its registers. The frozen modules change only by a gate on the input of
-seven existing registers (the two P2 touch tags, the P7 enqueue and underflow
-tags, and the P8 verdict-valid, enqueue and pass strobes) and by an OR into
-each bit of the configuration read data register, about 24 cells in all. A
-matched event takes the existing path of an event that touches no set, so the
+seven existing registers (the two P3 touch tags, one for each set, which
+synthesis keeps in place of the four levels' equal copies; the P7 enqueue and
+underflow tags; and the P8 verdict-valid, enqueue and pass strobes) and by an OR
+into each bit of the configuration read data register, about 24 cells in all.
+A matched event takes the existing path of an event that touches no set, so the
 read-modify-write forwarding is not changed. The patch and the list of edits
 that the layout ECO follows are kept in eco/.
+
+Each entry's P1 compare ends in a register of its own, and the OR of the eight
+results, the match tag that keeps the P3 touch tags low and the P3 to P7 tags
+come in P2 and later. The compare therefore has the whole of P1 from the
+signature registers, and no path of the frozen design gains a comparator. The
+first layout of the ECO gated the P2 touch tags with the unregistered OR, and
+that path missed setup by 75.9 ps at SS once routed.
 
 The comparators read the P1 signature registers, which sit by the event pins
 just north of ``clk`` on the east edge. The entries are written from the
 configuration bus, whose pins are further north on the same edge, and are read
 only by the comparators and the read data multiplexer, so they stay with the
-comparators. The match tags end at the P2 touch tags and at the P7 and P8
-registers by the pins. The match logic is therefore placed in the free area
-east of the SRAM rows and north of the middle, beside the event pins, so that
-the 64 signature wires and the tags stay short.
+comparators. The match tags end at the P3 touch tags and at the P7 and P8
+registers. The match logic is therefore placed in the free area east of the
+SRAM rows and north of the middle, beside the event pins, so that the 64
+signature wires and the tags stay short.
+
+The module's registers and clock gates take a clock subtree of their own, a
+root buffer and group buffers under one buffer on a frozen clock net, so that
+the frozen tree's nets keep their loads; each clock gate is copied so that none
+drives more than 12 registers. The frozen nets keep their wires except those
+that gain a pin, and only the new and changed nets are routed.
 
 The patched partition was synthesized with ``make synth-part`` on a copy of
-commit 13ab29e with the patch applied, and compared with the synthesis of that
-commit.
+commit 13ab29e with the first version of the patch applied, which gated the P2
+touch tags with the unregistered compare, and compared with the synthesis of
+that commit. The two tables below come from that synthesis and were not made
+again for the present patch. Its module, synthesized alone by ``make
+synth-part-eco``, has 537 flops (the entries' compare results take eight
+registers in place of one) and 402.8 um2 of cells, against 530 flops and
+400.7 um2 for the first version.
 
 .. list-table::
    :header-rows: 1

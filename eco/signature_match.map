@@ -1,8 +1,7 @@
 # target | new function | new inputs, where D is the target register's present input net and values are RTL values (the netlist's DFFHQN flops give QN)
 
 # gates on existing register inputs
-u_control.p2_touch[0] D   | D & ~(u_control.p1_valid & u_match.p1_match)   | u_control.p1_valid, u_match.p1_match
-u_control.p2_touch[1] D   | D & ~(u_control.p1_valid & u_match.p1_match)   | u_control.p1_valid, u_match.p1_match (shares the NAND2 of p2_touch[0])
+g_level[l].g_set[s].u_pipe.p3_touch D | D & ~u_match.p2_skip       | u_match.p2_skip (p2_hit & (p2_enqueue | p2_dequeue)), for l = 0 to 3 and s = 0 to 1, through one shared inverter
 u_decide.p7_enqueue D     | D & ~u_match.enqueue_match[6]                  | u_match.enqueue_match[6] (port p6_match_enqueue)
 u_decide.p7_underflow D   | D & ~u_match.dequeue_match[6]                  | u_match.dequeue_match[6] (port p6_match_dequeue)
 u_decide.vd_valid D       | D | u_match.p7_match_enqueue                   | u_match.p7_match_enqueue (u_match.enqueue_match[7] & u_control.reset_q)
@@ -27,6 +26,6 @@ scan_en                        | tap | SE of u_match clock gates, scan enable of
 # new registers, all in u_match, synchronous reset by u_control.reset_q
 u_match.enable[7:0]                                   | 8 flops   | written at partition register 0x20
 u_match.signature[511:0] (entry n slice k = [64n+16k+15:64n+16k]) | 512 flops | written at partition register 0x40 + 4n + k
-u_match.p2_hit                                        | 1 flop    | P2
+u_match.p2_equal[7:0]                                 | 8 flops   | P2, each entry's P1 compare registered; p2_hit is their OR
 u_match.enqueue_match[7:3]                            | 5 flops   | P3 to P7
 u_match.dequeue_match[6:3]                            | 4 flops   | P3 to P6

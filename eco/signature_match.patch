@@ -1,5 +1,5 @@
 diff --git a/Makefile b/Makefile
-index d2afcc2..d666ee4 100644
+index 5980774..76d38d8 100644
 --- a/Makefile
 +++ b/Makefile
 @@ -7,7 +7,7 @@ export QT_QPA_PLATFORM := offscreen
@@ -12,7 +12,7 @@ index d2afcc2..d666ee4 100644
  PART_SDC := flow/sfb_part/func.sdc flow/sfb_part/shift.sdc
  PART_VIEW_FILES := $(PART)/views/sfb_part.lef $(PART)/views/sfb_part.v $(PART)/views/sfb_part.sdc \
 diff --git a/design.json b/design.json
-index 41843dd..29a3408 100644
+index 106be6d..2ce3677 100644
 --- a/design.json
 +++ b/design.json
 @@ -8,6 +8,7 @@
@@ -24,7 +24,7 @@ index 41843dd..29a3408 100644
      "rtl/sfb_part_control.sv",
      "rtl/sfb_part.sv",
 diff --git a/designs/sfb_part.json b/designs/sfb_part.json
-index 011ae67..5d766b0 100644
+index 36a23ae..b3c2b93 100644
 --- a/designs/sfb_part.json
 +++ b/designs/sfb_part.json
 @@ -8,6 +8,7 @@
@@ -148,6 +148,32 @@ index c98f9d3..a9ca309 100644
      endfunction
  
      function bit busy();
+diff --git a/rtl/sfb_bin_pipe.sv b/rtl/sfb_bin_pipe.sv
+index 982b7c0..c07f69b 100644
+--- a/rtl/sfb_bin_pipe.sv
++++ b/rtl/sfb_bin_pipe.sv
+@@ -3,6 +3,7 @@ module sfb_bin_pipe (
+   input  logic        reset_q,
+   input  logic [7:0]  index,
+   input  logic        touch,
++  input  logic        skip,
+   input  logic        tag,
+   input  logic        enqueue,
+   input  logic        dequeue,
+@@ -109,11 +110,12 @@ module sfb_bin_pipe (
+   logic        write_enable;
+ 
+   // p3 read address
++  // skip: a signature-matched event, which touches no bin
+   always_ff @(posedge clk) begin
+     if (!reset_q) begin
+       p3_touch <= 1'b0;
+     end else begin
+-      p3_touch <= touch;
++      p3_touch <= touch & !skip;
+     end
+   end
+ 
 diff --git a/rtl/sfb_decide.sv b/rtl/sfb_decide.sv
 index 2986cd6..28206da 100644
 --- a/rtl/sfb_decide.sv
@@ -227,10 +253,10 @@ index 773509c..45b0000 100644
  
 diff --git a/rtl/sfb_match.sv b/rtl/sfb_match.sv
 new file mode 100644
-index 0000000..bdc3e0a
+index 0000000..ca5ea4b
 --- /dev/null
 +++ b/rtl/sfb_match.sv
-@@ -0,0 +1,98 @@
+@@ -0,0 +1,102 @@
 +module sfb_match (
 +  input  logic        clk,
 +  input  logic        reset_q,
@@ -240,9 +266,9 @@ index 0000000..bdc3e0a
 +  input  logic [15:0] access_data,
 +  output logic [15:0] match_read_data,
 +  input  logic [63:0] p1_signature,
-+  output logic        p1_match,
 +  input  logic        p2_enqueue,
 +  input  logic        p2_dequeue,
++  output logic        p2_skip,
 +  output logic        p6_match_enqueue,
 +  output logic        p6_match_dequeue,
 +  output logic        p7_match_enqueue
@@ -259,6 +285,7 @@ index 0000000..bdc3e0a
 +  logic [ENTRIES-1:0]            equal;
 +  logic [15:0]                   read_value;
 +
++  logic [ENTRIES-1:0]            p2_equal;
 +  logic                          p2_hit;
 +  logic [7:3]                    enqueue_match;
 +  logic [6:3]                    dequeue_match;
@@ -291,21 +318,24 @@ index 0000000..bdc3e0a
 +    assign equal[entry] = enable[entry] && signature[entry] == p1_signature;
 +  end
 +
-+  // p1 compare
-+  assign p1_match = |equal;
-+
-+  // p2 to p7 match tags
++  // The p1 compare is registered for each entry, so that P1 ends at each entry's comparator
++  // and the OR of the eight entries comes in P2; then the p2 to p7 match tags.
 +  always_ff @(posedge clk) begin
 +    if (!reset_q) begin
-+      p2_hit <= 1'b0;
++      p2_equal <= '0;
 +      enqueue_match <= '0;
 +      dequeue_match <= '0;
 +    end else begin
-+      p2_hit <= p1_match;
++      p2_equal <= equal;
 +      enqueue_match <= {enqueue_match[6:3], p2_hit & p2_enqueue};
 +      dequeue_match <= {dequeue_match[5:3], p2_hit & p2_dequeue};
 +    end
 +  end
++
++  assign p2_hit = |p2_equal;
++
++  // A matched event in P2 keeps both sets' P3 touch tags low, so that it reads and writes no bin.
++  assign p2_skip = p2_hit & (p2_enqueue | p2_dequeue);
 +
 +  assign p6_match_enqueue = enqueue_match[6];
 +  assign p6_match_dequeue = dequeue_match[6];
@@ -330,7 +360,7 @@ index 0000000..bdc3e0a
 +
 +endmodule
 diff --git a/rtl/sfb_part.sv b/rtl/sfb_part.sv
-index 9c81347..96c72ad 100644
+index 9c81347..75a1cbb 100644
 --- a/rtl/sfb_part.sv
 +++ b/rtl/sfb_part.sv
 @@ -74,6 +74,17 @@ module sfb_part #(
@@ -343,7 +373,7 @@ index 9c81347..96c72ad 100644
 +  logic [15:0]                  access_data;
 +  logic [15:0]                  match_read_data;
 +  logic [63:0]                  p1_signature;
-+  logic                         p1_match;
++  logic                         p2_skip;
 +  logic                         p6_match_enqueue;
 +  logic                         p6_match_dequeue;
 +  logic                         p7_match_enqueue;
@@ -351,15 +381,7 @@ index 9c81347..96c72ad 100644
    sfb_part_control u_control (
      .clk            (clk),
      .rst_n          (rst_n),
-@@ -82,6 +93,7 @@ module sfb_part #(
-     .ev_dequeue     (ev_dequeue),
-     .ev_ecn         (ev_ecn),
-     .ev_generation  (ev_generation),
-+    .p1_match       (p1_match),
-     .rehash_request (rehash_request),
-     .rehash_busy    (rehash_busy),
-     .st_swap        (st_swap),
-@@ -114,6 +126,11 @@ module sfb_part #(
+@@ -114,6 +125,11 @@ module sfb_part #(
      .cfg_addr          (cfg_addr),
      .cfg_wdata         (cfg_wdata),
      .cfg_rdata         (cfg_rdata),
@@ -371,7 +393,7 @@ index 9c81347..96c72ad 100644
      .ready             (ready),
      .generation        (generation),
      .active            (active),
-@@ -145,9 +162,27 @@ module sfb_part #(
+@@ -145,9 +161,27 @@ module sfb_part #(
      .active       (active),
      .key_load     (key_load),
      .seed         (seed),
@@ -388,9 +410,9 @@ index 9c81347..96c72ad 100644
 +    .access_data      (access_data),
 +    .match_read_data  (match_read_data),
 +    .p1_signature     (p1_signature),
-+    .p1_match         (p1_match),
 +    .p2_enqueue       (p2_enqueue),
 +    .p2_dequeue       (p2_dequeue),
++    .p2_skip          (p2_skip),
 +    .p6_match_enqueue (p6_match_enqueue),
 +    .p6_match_dequeue (p6_match_dequeue),
 +    .p7_match_enqueue (p7_match_enqueue)
@@ -399,6 +421,14 @@ index 9c81347..96c72ad 100644
    for (genvar level = 0; level < LEVELS; level++) begin : g_level
      for (genvar set = 0; set < 2; set++) begin : g_set
        sfb_bin_pipe u_pipe (
+@@ -155,6 +189,7 @@ module sfb_part #(
+         .reset_q           (reset_q),
+         .index             (p2_index[set][level]),
+         .touch             (p2_touch[set]),
++        .skip              (p2_skip),
+         .tag               (p2_tag[set]),
+         .enqueue           (p2_enqueue),
+         .dequeue           (p2_dequeue),
 @@ -184,6 +219,9 @@ module sfb_part #(
      .bin_empty       (bin_empty),
      .draw            (draw),
@@ -409,27 +439,6 @@ index 9c81347..96c72ad 100644
      .take            (take),
      .vd_valid        (vd_valid),
      .vd_mark         (vd_mark),
-diff --git a/rtl/sfb_part_control.sv b/rtl/sfb_part_control.sv
-index 3a7ede1..78b5fb3 100644
---- a/rtl/sfb_part_control.sv
-+++ b/rtl/sfb_part_control.sv
-@@ -6,6 +6,7 @@ module sfb_part_control (
-   input  logic        ev_dequeue,
-   input  logic        ev_ecn,
-   input  logic        ev_generation,
-+  input  logic        p1_match,
-   input  logic        rehash_request,
-   output logic        rehash_busy,
-   output logic        st_swap,
-@@ -170,7 +171,7 @@ module sfb_part_control (
-       p2_dequeue <= 1'b0;
-       p2_clear <= 1'b0;
-     end else begin
--      p2_touch <= touch;
-+      p2_touch <= touch & ~{2{p1_valid & p1_match}};
-       p2_enqueue <= p1_valid & !p1_dequeue;
-       p2_dequeue <= p1_valid & p1_dequeue;
-       p2_clear <= clear_op;
 diff --git a/rtl/sfb_part_regs.sv b/rtl/sfb_part_regs.sv
 index df85fbc..2791807 100644
 --- a/rtl/sfb_part_regs.sv

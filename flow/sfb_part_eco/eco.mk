@@ -69,11 +69,14 @@ $(ECO)/eco.stamp: $(ECO_MATCH)/synth.json FORCE
 $(ECO)/eco.odb $(ECO)/scan_chains.txt &: $(ECO)/eco.stamp
 	$(call run,$(ECO)/logs/eco.log,$(ECO_OPENROAD) flow/sfb_part_eco/eco.tcl)
 
-# the router's last violations, with their neighbours' wires taken up as well
+# repair of the module on its extracted wires, and the router's last violations, with their
+# neighbours' wires taken up as well
 $(ECO)/eco_rerouted.stamp: $(ECO)/eco.odb FORCE
-	$(call stamp,$(ECO)/eco.odb $(FLOW_LIB) $(PART_SDC) $(ECO_SETUP) flow/sfb_part_eco/reroute.tcl)
+	$(call stamp,$(ECO)/eco.odb $(FLOW_LIB) $(PART_SDC) $(ECO_SETUP) flow/sfb_part_eco/extract.tcl \
+	  flow/sfb_part_eco/reroute.tcl)
 
 $(ECO)/eco_rerouted.odb: $(ECO)/eco_rerouted.stamp
+	$(call run,$(ECO)/logs/extract.log,$(ECO_OPENROAD) flow/sfb_part_eco/extract.tcl)
 	$(call run,$(ECO)/logs/reroute.log,$(ECO_OPENROAD) flow/sfb_part_eco/reroute.tcl)
 
 $(ECO)/final.stamp: $(ECO)/eco_rerouted.odb FORCE

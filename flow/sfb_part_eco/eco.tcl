@@ -18,6 +18,11 @@ file mkdir $build_dir/reports
 # Every cell of the signed partition keeps its place. Its status is kept here, set to LOCKED
 # around each legalisation, and given back before the database is written.
 remove_fillers
+# The edits are made inside an incremental global route, which gives the new and changed nets
+# their guides and keeps the frozen ones'.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
 set frozen_status {}
 foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
@@ -196,7 +201,7 @@ foreach cell $cells {
     lappend new_gates $inst
   }
 }
-foreach port {p1_match p6_match_enqueue p6_match_dequeue p7_match_enqueue} {
+foreach port {p2_skip p6_match_enqueue p6_match_dequeue p7_match_enqueue} {
   set $port [match_net [lindex [dict get $port_nets $port] 1]]
 }
 puts "eco: [llength $new_flops] scan flops, [llength $new_gates] clock gates, [llength $clock_sinks] clock sinks on the tree"
@@ -227,16 +232,28 @@ proc inverted {net name near} {
   return $output
 }
 
-# p2 touch tags: D & ~(p1_valid & p1_match), one NAND for both bits
-set valid [tap u_control.p1_valid_reg eco_match_p1_valid]
-set touch_nand [new_inst $nand_cell eco_match_touch_nand]
-connect_pin $touch_nand A $valid
-connect_pin $touch_nand B $p1_match
-set no_match [new_net eco_match_touch_nand_out]
-connect_pin $touch_nand Y $no_match
-place_near $touch_nand [[frozen_inst u_control.p2_touch\[0\]_reg] findITerm D]
-foreach bit {0 1} {
-  gate_input u_control.p2_touch\[$bit\]_reg $and_cell [list $no_match] eco_match_p2_touch_$bit
+# p3 touch tags: D & ~p2_skip. The module registers its compare at P2 and gates the touch tags
+# on their way from P2 to P3, so that the compare has the whole of P1: gated at the P2 touch tags
+# instead, it missed setup by 75.9 ps on the routed layout. Synthesis keeps one P3 touch tag for
+# each set, since the four levels' copies are equal, and so does the patched synthesis. The
+# module's output is inverted once, and repair buffers that net out to the two tags.
+set touch_tags {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {g_level\[*\].g_set\[*\].u_pipe.p3_touch_reg} $name]} {
+    lappend touch_tags $name
+  }
+}
+if {[llength $touch_tags] != 2} {
+  error "eco: [llength $touch_tags] P3 touch tags in the frozen partition, two expected: $touch_tags"
+}
+set keep [new_inst $inverter_cell eco_match_p2_skip_n]
+connect_pin $keep A $p2_skip
+set keep_net [new_net eco_match_p2_skip_n_out]
+connect_pin $keep Y $keep_net
+foreach register [lsort $touch_tags] {
+  regexp {g_set\[(\d)\]} $register -> set
+  gate_input $register $and_cell [list $keep_net] eco_match_p3_touch_$set
 }
 
 # p7 tags: a matched event leaves the decision at P7
@@ -291,6 +308,7 @@ foreach inst [$block getInsts] {
 }
 set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     $inst setLocation $centre_x $centre_y
@@ -301,8 +319,6 @@ hold_frozen LOCKED
 foreach inst $beside {
   $inst setPlacementStatus LOCKED
 }
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
 global_placement -skip_io -skip_initial_place -density 0.5 -routability_driven -pad_left 1 -pad_right 1
 foreach inst $beside {
   $inst setPlacementStatus PLACED
@@ -311,11 +327,50 @@ detailed_placement
 check_placement
 
 # clock
+# The module's clock sinks get a subtree of their own, fed from one frozen clock net by a single
+# new buffer input. Hanging the module's gates and registers on frozen nets one level above the
+# leaves (two gates and three registers on one such net) made that net 53 fF and clocked its
+# seven leaves, among them the signature and access registers, 43 ps later at SS; the frozen
+# hash paths from those registers then missed setup. Each gate first gets copies, so that none
+# drives more than 12 registers: a gate driving a whole table slice spread its registers over
+# the module and gave 120 ps of clock slew. The registers of a gate are split by halving their
+# spread along its longer side, the gate keeps the group nearest to it, and each other group
+# gets a copy at its middle on the same enable and test enable. The gates and the module's
+# ungated registers are then grouped by spread in eights, each group under a clock buffer at its
+# middle, the group buffers under one root buffer at their middle, and the root under a buffer
+# beside the driver of the frozen net that it taps.
+proc split_group {pins most} {
+  if {[llength $pins] <= $most} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
+  set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap pin $pins {list [lindex [iterm_centre $pin] $index] $pin}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $most] \
+    [split_group [lrange $sorted $half end] $most]]
+}
+proc group_middle {group} {
+  set xs [lmap pin $group {lindex [iterm_centre $pin] 0}]
+  set ys [lmap pin $group {lindex [iterm_centre $pin] 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc clock_net {name} {
+  set net [new_net $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 # The frozen tree's ungated nets are those whose path up to the clock port runs through
-# buffers alone. Registers of the module hang on the nearest of its leaves, at most three new
-# loads to a net. A clock gate drives its registers directly as an ICGx5, which puts them about
-# one buffer level after the gate, so it hangs on a net one level above the leaves where one
-# lies within 30 um, and on a leaf otherwise.
+# buffers alone.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -341,80 +396,153 @@ proc ungated {net} {
   return 0
 }
 
-set leaves {}
-set branches {}
+set gate_most 12
+set group_most 8
+set clone_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_[lindex $vt_tags 0]]
+set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
+set tap_buffer BUFx4f_ASAP7_75t_[lindex $vt_tags 0]
+set gate_sinks {}
+set copies 0
+foreach gate $new_gates {
+  $gate swapMaster $clone_master
+  set net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend pins $iterm
+    }
+  }
+  set groups [split_group $pins $gate_most]
+  lassign [iterm_centre [$gate findITerm GCLK]] gate_x gate_y
+  set nearest 0
+  set best ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_middle [lindex $groups $index]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  lappend gate_sinks [$gate findITerm CLK]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set copy [new_inst [$clone_master getName] eco_match_clock_gate_$copies]
+    foreach pin {ENA SE} {
+      connect_pin $copy $pin [[$gate findITerm $pin] getNet]
+    }
+    set gated [clock_net eco_match_gated_clock_$copies]
+    connect_pin $copy GCLK $gated
+    foreach pin [lindex $groups $index] {
+      connect_pin [$pin getInst] [[$pin getMTerm] getName] $gated
+    }
+    place_at $copy {*}[group_middle [lindex $groups $index]]
+    lappend gate_sinks [$copy findITerm CLK]
+    incr copies
+  }
+}
+set sinks [concat $gate_sinks [lmap sink $clock_sinks {
+  if {[[[$sink getInst] getMaster] getName] eq $gate_cell} continue
+  set sink
+}]]
+puts "clock: [llength $new_gates] gates and $copies copies, [llength $sinks] sinks of the module's tree"
+
+set root [new_inst $clock_buffer eco_match_clock_root]
+set root_net [clock_net eco_match_clock_root_out]
+connect_pin $root Y $root_net
+set buffer_pins {}
+set index 0
+foreach group [split_group $sinks $group_most] {
+  set buffer [new_inst $clock_buffer eco_match_clock_buffer_$index]
+  set net [clock_net eco_match_clock_buffer_${index}_out]
+  connect_pin $buffer A $root_net
+  connect_pin $buffer Y $net
+  foreach pin $group {
+    connect_pin [$pin getInst] [[$pin getMTerm] getName] $net
+  }
+  place_at $buffer {*}[group_middle $group]
+  lappend buffer_pins [$buffer findITerm A]
+  incr index
+}
+place_at $root {*}[group_middle $buffer_pins]
+set tap [new_inst $tap_buffer eco_match_clock_tap]
+set tap_net [clock_net eco_match_clock_tap_out]
+connect_pin $tap Y $tap_net
+connect_pin $root A $tap_net
+puts "clock: $index group buffers under the root"
+
+# The tap's frozen net is chosen by clock arrival: first the one that feeds the registers' tree
+# root, which gives the subtree's own delay, then the ungated frozen net whose driver's arrival
+# at SS plus that delay puts the module's registers lead ps ahead of the frozen registers' mean,
+# with 0.5 ps charged for each um between its driver and the root. The module launches into
+# frozen registers on its compare and read-back paths, so it is clocked a little early.
+set lead 20
+set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![dict exists $frozen_nets [$net getName]] || ![ungated $net]} {
     continue
   }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
-      incr sinks
-    }
-  }
   set driver [net_driver $net]
-  if {$driver eq "" || $sinks == 0} {
-    continue
-  }
-  lappend leaves [list $net {*}[iterm_centre $driver]]
-  set parent [[[$driver getInst] findITerm A] getNet]
-  set parent_driver [net_driver $parent]
-  if {$parent_driver ne ""} {
-    dict set branches [$parent getName] [list $parent {*}[iterm_centre $parent_driver]]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend candidates [list $net $driver]
   }
 }
-puts "clock: [llength $leaves] ungated leaves and [dict size $branches] nets above them"
-
-set per_net 3
-set new_loads {}
-set clock_distances {}
-proc hang_sink {sink choices} {
-  global per_net new_loads clock_distances dbu
-  lassign [iterm_centre $sink] x y
-  set best ""
-  foreach candidate [lindex $choices 0] {
-    lassign $candidate net net_x net_y
-    if {[dict exists $new_loads [$net getName]] && [dict get $new_loads [$net getName]] >= $per_net} {
-      continue
-    }
-    set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  if {$best eq ""} {
-    if {[llength $choices] > 1} {
-      return [hang_sink $sink [lrange $choices 1 end]]
-    }
-    error "eco: no clock net left for [iterm_name $sink]"
-  }
-  lassign $best net distance
-  connect_pin [$sink getInst] [[$sink getMTerm] getName] $net
-  dict incr new_loads [$net getName]
-  lappend clock_distances [expr {$distance / double($dbu)}]
+proc hang_tap {candidate} {
+  global tap
+  lassign $candidate net driver
+  connect_pin $tap A $net
+  lassign [iterm_centre $driver] x y
+  place_at $tap $x $y
 }
-
-set branch_reach 30
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_[lindex $vt_tags 0]]
-foreach sink $clock_sinks {
-  if {[[[$sink getInst] getMaster] getName] eq $gate_cell} {
-    [$sink getInst] swapMaster $strong_gate
-    lassign [iterm_centre $sink] x y
-    set near {}
-    foreach branch [dict values $branches] {
-      if {abs($x - [lindex $branch 1]) + abs($y - [lindex $branch 2]) < $branch_reach * $dbu} {
-        lappend near $branch
-      }
+proc module_arrival {corner} {
+  global new_flops
+  set times [lmap flop $new_flops {rise_arrival [get_pins [$flop getName]/CLK] $corner}]
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]]
+}
+proc frozen_arrival {corner} {
+  global frozen_status
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $frozen_status [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+      lappend times [rise_arrival [get_pins [$inst getName]/CLK] $corner]
     }
-    hang_sink $sink [list $near $leaves]
-  } else {
-    hang_sink $sink [list $leaves]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set earliest ""
+foreach candidate $candidates {
+  set time [rise_arrival [get_pins [iterm_name [lindex $candidate 1]]] slow]
+  if {$earliest eq "" || $time < [lindex $earliest 1]} {
+    set earliest [list $candidate $time]
   }
 }
-puts [format "clock: %d sinks on %d nets, %.1f um from the driver on average, at most %.1f um" \
-  [llength $clock_sinks] [dict size $new_loads] [expr {[tcl::mathop::+ {*}$clock_distances] / [llength $clock_distances]}] \
-  [tcl::mathfunc::max {*}$clock_distances]]
+hang_tap [lindex $earliest 0]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set subtree [expr {[lindex [module_arrival slow] 0] - [lindex $earliest 1]}]
+set frozen_mean [frozen_arrival slow]
+set target [expr {$frozen_mean - $lead - $subtree}]
+lassign [iterm_centre [$root findITerm A]] root_x root_y
+set best ""
+foreach candidate $candidates {
+  set time [rise_arrival [get_pins [iterm_name [lindex $candidate 1]]] slow]
+  lassign [iterm_centre [lindex $candidate 1]] x y
+  set cost [expr {abs($time - $target) + 0.5 * (abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+  if {$best eq "" || $cost < [lindex $best 1]} {
+    set best [list $candidate $cost $time]
+  }
+}
+hang_tap [lindex $best 0]
+estimate_parasitics -placement
+puts [format "clock: subtree %.1f ps at SS, tap on %s at %.1f ps for a target of %.1f ps" $subtree \
+  [[lindex $best 0 0] getName] [lindex $best 2] $target]
+foreach corner {slow fast} {
+  puts [format "clock %s: frozen registers' mean %.1f ps, the module's mean %.1f ps, %.1f to %.1f ps" $corner \
+    [frozen_arrival $corner] {*}[module_arrival $corner]]
+}
 
 # scan enable
 # The module's scan enable comes from a buffer on the nearest frozen scan-enable net, and
@@ -589,22 +717,23 @@ foreach net [$block getNets] {
 }
 
 # global route
-# An incremental route, with only the touched nets' wires taken up, met 12,948 violations in
-# its first pass and still held 19 after 80 minutes, since the new cells sit between wires
-# of the signed layout. Every signal wire is taken up and the partition routed again from
-# fresh guides with the frozen flow's settings, which took the signed layout 27 minutes.
-puts "eco: [dict size $touched_nets] frozen nets changed pins"
+# Only the frozen nets that gained or lost a pin lose their wires, and every other frozen net
+# keeps the signed layout's wiring, and with it its timing. Routed again from fresh guides, the
+# whole partition took 70 minutes in its first detailed route, and the frozen hash paths lost
+# slack to detours around the module: the path from u_hash.signature[33] to a level-3 index
+# register went from +116.7 to -104.1 ps at SS, 43 ps of it in the launch clock and most of the
+# rest in wire (the XOR net _30357_ went from 6.0 to 20.5 fF). An earlier incremental route met 12,948 violations in
+# its first pass, with the module's cells then packed in the central band.
 set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net [dict values $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco: $rerouted nets lose their wires"
+puts "eco: [dict size $touched_nets] frozen nets changed pins, $rerouted of them lose their wires"
 global_connect
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
 
 write_db $build_dir/eco_placed.odb
 
@@ -624,9 +753,8 @@ proc violation_nets {report} {
   return [lsort -unique $names]
 }
 
-# The router stops after six rounds. Routed from fresh guides, the ECO had 60 violations after
-# six and still 54 after nine, each round taking about eight minutes.
-set last_iteration 6
+# The router stops after eight rounds, and the next stage clears what is left.
+set last_iteration 8
 set drc_report $build_dir/reports/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
 set nets [violation_nets $drc_report]

@@ -8,119 +8,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# gated clocks of the module
-# Each of the module's clock gates drives its registers directly, up to 64 of one table entry
-# spread over the central band. The routed ECO gave them up to 202.7 ps of clock slew at SS
-# (the limit is 60 ps at TT); a BUFx4 level under each gate then mended the slew but clocked
-# the module's registers 248.8 to 519.1 ps after the port at SS, against 232.6 to 279.3 ps for
-# the frozen registers, which gave -139.3 ps of setup from the module and -99.6 ps of hold into
-# it. Here each gate with more than 12 registers is cloned instead: its registers are split by
-# halving their spread along its longer side until no group holds more than 12, the gate keeps
-# the group nearest to it, and each other group gets a copy of the gate at its middle, on the
-# same clock net, enable and test enable. The registers then stay one gate after the tree's
-# branch, as in the ECO's plan. Only the copies move in legalisation.
-set clone_cell ICGx3_ASAP7_75t_[lindex $vt_tags 0]
-set cluster_most 12
-proc split_group {pins} {
-  global cluster_most
-  if {[llength $pins] <= $cluster_most} {
-    return [list $pins]
-  }
-  set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
-  set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap pin $pins {list [lindex [iterm_centre $pin] $index] $pin}]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+# repair of the module on its routed wires
+# Placement estimates read the module's long nets short: the first routed ECO had 58 pins over
+# the slew limit at SS, all on the module's nets. Repair here reads the routed ECO's extracted
+# parasitics (flow/sfb_part_eco/extract.tcl) and may size and buffer only the ECO's own cells
+# and the nets among them; the frozen cells and nets are dont_touch. Its edits are made inside
+# an incremental global route, which gives their nets guides, and only its new and resized
+# cells move in legalisation.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
 }
-proc group_middle {group} {
-  set xs [lmap pin $group {lindex [iterm_centre $pin] 0}]
-  set ys [lmap pin $group {lindex [iterm_centre $pin] 1}]
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-}
+report_corner_slack eco_routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The copies' new nets need guides, so the edits are made inside an incremental global route.
-# Without it the router left new nets unrouted and reported no violation.
-remove_fillers
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -start_incremental
-set held {}
-set before {}
-foreach inst [$block getInsts] {
-  dict set held [$inst getName] [$inst getPlacementStatus]
-  dict set before [$inst getName] 1
-  $inst setPlacementStatus LOCKED
-}
-set changed_nets {}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match u_match.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-set added 0
-set clone_master [[ord::get_db] findMaster $clone_cell]
-foreach inst $gates {
-  set net [[$inst findITerm GCLK] getNet]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend pins $iterm
-    }
-  }
-  if {[llength $pins] <= $cluster_most} {
-    continue
-  }
-  dict set changed_nets [$net getName] 1
-  $inst swapMaster $clone_master
-  # the gate keeps the group whose middle lies nearest to it
-  lassign [iterm_centre [$inst findITerm GCLK]] gate_x gate_y
-  set groups [split_group $pins]
-  set nearest 0
-  set best ""
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [group_middle [lindex $groups $index]] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $index
-    }
-  }
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $nearest} {
-      continue
-    }
-    set clone [odb::dbInst_create $block $clone_master eco_match_clock_gate_$added]
-    set clone_net [odb::dbNet_create $block eco_match_gated_clock_$added]
-    $clone_net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-      set source [[$inst findITerm $pin] getNet]
-      [$clone findITerm $pin] connect $source
-      dict set changed_nets [$source getName] 1
-    }
-    [$clone findITerm GCLK] connect $clone_net
-    dict set changed_nets [$clone_net getName] 1
-    foreach pin [lindex $groups $index] {
-      $pin disconnect
-      $pin connect $clone_net
-    }
-    lassign [group_middle [lindex $groups $index]] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    incr added
-  }
-}
-puts "reroute: $added copies of [llength $gates] clock gates, at most $cluster_most registers each"
-
-# timing repair of the module
-# The routed ECO also missed setup on paths through the module's compare and read-back logic,
-# and hold on the table's write paths. Repair may size and buffer only the ECO's own cells and
-# the nets among them; the frozen cells are dont_touch.
 proc new_cell {name} {
   return [expr {[string match u_match.* $name] || [string match eco_match_* $name]}]
+}
+remove_fillers
+global_route -start_incremental
+set held {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set held [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 1
@@ -145,59 +55,45 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_clock_arrivals clk {slow fast}
 repair_design
-# Placement estimates read the routed ECO's setup about 30 ps better than its extraction did.
-repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
 read_constraints flow/sfb_part/shift.sdc
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
 read_constraints flow/sfb_part/func.sdc
-set_wire_rc -clock -layer M5
 
 # Cells that repair adds take the ECO's prefix, so that the frozen table tells them apart.
 set repaired 0
+set changed_nets {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![new_cell [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $held $name]} {
     $inst rename eco_match_route_repair_$repaired
     incr repaired
+  } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    continue
+  }
+  # new or resized: it may move, and its nets lose their wires
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
   }
 }
-puts "reroute: repair added $repaired cells"
-# The module's own cells may move where repair resized them; the frozen ones stay locked.
-foreach inst [$block getInsts] {
-  if {[new_cell [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+puts "reroute: repair added $repaired cells and changed [dict size $changed_nets] nets"
 detailed_placement
 check_placement
 dict for {name status} $held {
   [$block findInst $name] setPlacementStatus $status
 }
-# Every net of a new, moved or resized cell loses its wires.
-set cut_nets {}
-foreach inst [$block getInsts] {
-  if {[new_cell [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "reroute: [dict size $changed_nets] nets of the module's cells lose their wires"
 # dont_touch is cleared again, since the database keeps it
 foreach net [$block getNets] {
   $net setDoNotTouch 0
@@ -213,17 +109,13 @@ foreach tag $vt_tags {
 filler_placement $fillers
 check_placement
 global_connect
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_clock_arrivals clk {slow fast}
 
 # last router violations
-# The ECO's two passes left 13 violations, 12 of them in one spot of the central band (x 83 to 85
-# um, y 66 to 69 um) where a new clock gate's net meets the module's nets and the frozen clock
-# leaf, and rerouting only the nets that the router named put them back. Here every signal net
-# with a pin within 2 um of a violation loses its wires as well, so that the router may move the
-# neighbours out of the way, and the partition is routed again with the rest kept. Cells stay
-# where they are.
+# The ECO stage's two passes can leave a few violations where the module's nets meet frozen
+# ones, and rerouting only the nets that the router named put 13 of them back in an earlier run.
+# Here every signal net with a pin within 2 um of a violation loses its wires as well, so that
+# the router may move the neighbours out of the way, and the partition is routed again with the
+# rest kept, together with the nets that repair changed.
 proc violations {report} {
   set handle [open $report]
   set text [read $handle]
