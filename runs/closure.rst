@@ -345,3 +345,114 @@ The clock slew at TT and the skew of the port registers come from the
 module's registers (``u_match.signature``), whose gate copies still drive
 groups spread over tens of microns. The record row was not written, since
 the run was made without ``--record``.
+
+Signature-match ECO: registered compare, own clock subtree, incremental routing
+-------------------------------------------------------------------------------
+
+Three changes followed the sign-off run above (flow files of commit 98bf547):
+
+- The patch registers each entry's compare at P2 (``p2_equal``, eight flops)
+  and gates the two P3 touch tags with ``p2_skip``, in place of the P2 touch
+  tags with the unregistered compare, so that no frozen path gains a
+  comparator. The bench, coverage and mutants pass on the patched copy at
+  both levels.
+- The module's 33 gates (with 32 copies, at most 12 registers each) and its
+  ungated registers hang on a subtree of their own: a buffer on
+  ``clknet_0_clk``, a root buffer and 16 group buffers, so that no frozen
+  clock net gains a gate or a register.
+- Only the 122 frozen nets that gain a pin lose their wires, inside an
+  incremental global route; every other frozen net keeps the signed wiring.
+  The reroute stage first repairs the module's own cells and nets on the
+  routed ECO's extracted parasitics, then takes up the wires of the nets near
+  the router's last violations.
+
+.. code-block:: text
+
+   eco_placed: slow           23.2        0.0       37.3        0.0   (setup, hold wns and tns, placement estimates)
+   eco_placed: fast          401.2        0.0       14.4        0.0
+   [INFO DRT-0199]   Number of violations = 13060.   (round 0, 11 minutes)
+   [INFO DRT-0199]   Number of violations = 12.      (round 8)
+   route: 7 nets in violations after the second pass   (12 violations, 30 more minutes)
+   eco_routed: slow         -259.1    -5310.8       30.5        0.0   (extracted, before repair)
+   reroute: repair added 23 cells and changed 253 nets
+   reroute: 221 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 4530.    (round 0)
+   reroute: 0 violations left                        (round 9)
+   clock slow: the 537 registers of u_match 203.1 to 276.2 ps
+   slack slow setup: worst -57.4 ps, total -670.1 ps, 38 endpoints failing
+   slack fast hold: worst 10.2 ps, total 0.0 ps, 0 endpoints failing
+
+The layout stage took 98 minutes on eight threads and the reroute stage 63.
+The router ended clean. Extracted before repair, the module's own paths were
+the worst: the compare into ``p2_equal`` (-259.1 ps), launched by a signature
+register whose output net, routed again with the module's tap on it among
+wires that stayed, reached 20.6 fF and 263 ps of slew, and captured by a
+module register clocked 96 ps earlier than the signature register; and the
+enables of the module's gate copies. Repair on the extracted wires sized 115
+cells and added 23, and the final extraction's worst paths are now frozen
+ones whose launching registers carry a module tap:
+
+- ``u_regs.access_addr[1]`` to ``u_regs.cfg_rdata[7]`` (-57.4 ps), every
+  cell of it frozen but the OR: the register's output net carries 25.0 fF
+  and 322.6 ps of slew, 184.7 ps from clock to output.
+- ``u_hash.signature[59]`` to ``bin_index`` (-45.0 ps): the output net 24.3
+  fF, 310.6 ps of slew, 186.1 ps from clock to output.
+- Slew on frozen nets over the 320 ps limit at SS, up to 559.7 ps, among them
+  ``u_regs.access_data[12]``'s output (514.2 ps), which carries a tap.
+
+A tap on a frozen register's output reroutes that net among wires that stay,
+and the frozen paths from it pay for the detour. The next layout feeds the
+module from the data inputs of those registers instead, into twins of them
+in the module (see the plan, Signature-match ECO).
+
+The partition's sign-off run on that layout (``make signoff-part-eco``, flow
+files of commit 98bf547, without ``--record``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  lvs          7 of 7 items passed, 310 s
+   FAIL  electrical   7 of 13 items passed, 369 s
+         fail slew/func/SS: 33 pins over; worst _48104_/A1 0.5597 ns (at most 0.32), _47059_/B 0.5552 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 373 s
+         fail setup/func/SS: -0.057419 ns (at least 0), u_regs.access_addr[1]_reg/QN to u_regs.cfg_rdata[7]_reg/D; 38 of 10354 endpoints miss, by 0.6701 ns in all
+   PASS  routing      6 of 6 items passed, 773 s
+   FAIL  clocks       8 of 10 items passed, 821 s
+         fail slew/func/TT: 105.27 ps (at most 60), u_match.signature[392]_reg/CLK; 62 of 4816 pins over
+   PASS  drc          3 of 3 items passed, 1012 s
+   PASS  ir           2 of 2 items passed, 1067 s
+   PASS  mutants      2 of 2 items passed, 1072 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sfb_part_eco (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gate copies, full reroute (765aba6)
+     - registered compare, incremental (98bf547)
+   * - router violations; routing, DRC, LVS at sign-off
+     - 27; fail, fail (6), fail (3 shorts)
+     - 0; clean, clean, clean
+   * - setup at SS, hold at FF
+     - -106.6 ps, -36.8 ps
+     - -57.4 ps, +10.2 ps
+   * - pins over the slew limit at SS
+     - 58 (module nets)
+     - 33 (frozen nets with module taps)
+   * - clock slew at TT; port-register skew
+     - 120 ps; 88.8 ps
+     - 105.3 ps; within 41.65 ps
+   * - checks passed
+     - 23
+     - 26
+
+Routing, DRC and LVS are clean, and the port-register skew now passes. The
+clock slew at TT comes from the gate copies, which the layout stage splits by
+count only: a copy drove 8 registers spread over up to 68 um. The reroute
+stage now also splits each gate of the module until no group of its
+registers spreads over 20 um (94 more copies on this layout). The setup and
+slew misses are on frozen nets that carry module taps, which the next
+layout's twins take away.

@@ -145,3 +145,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0
      - die 56,239
+   * - closure (registered compare)
+     - sfb_part_eco
+     - layout and reroute stages, GDS and a sign-off run, SIGNOFF FAIL on slack, clocks and electrical
+     - -57.4
+     - -670.1
+     - +10.2
+     - 0
+     - 0 (router and sign-off)
+     - cell area 4,827.6

@@ -35,22 +35,22 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
   folder kept between working sessions, in which every stage reruns when the
   content of its inputs changes.
 - The signature-match ECO has its patch, its bench (all runs pass on the
-  patched copy at both levels), its layout stage, a clean-up stage and its
-  sign-off configurations, but it is **not signed off**. Its latest
-  partition layout (clock gates cloned, at most 12 registers each, flow
-  files of commit 5522696) left 27 router violations, and its sign-off run
-  (flow files of commit 765aba6) ended SIGNOFF FAIL: 23 checks pass, among
-  them the frozen table, equivalence, the bench, coverage, mutants, IR and
-  the ECO's goals; routing, DRC, LVS (3 shorts), slack (setup -106.6 ps at
-  SS, hold -36.8 ps at FF), clocks (slew 120 ps at TT, port skew 88.8 ps)
-  and electrical (58 pins over the slew limit at SS) fail. The top has not
-  been reassembled over it. The worst paths are
-  frozen ones that the ECO now runs through: the register read-back through
-  the module's read mux, and the hash signature registers, which now also
-  drive the module's compare (see `runs/closure.rst`). Closing them needs a
-  change to the patch (a register stage in the read-back and the compare) or
-  room for the module away from the central band. `make handoff` has not
-  been run at L = 4, and release 1.0 has not been made.
+  patched copy at both levels), its layout and reroute stages and its
+  sign-off configurations, but it is **not signed off**. Its latest routed
+  partition (each entry's compare registered, a clock subtree of its own,
+  incremental routing; flow files of commit 98bf547) routed clean, and its
+  sign-off run ended SIGNOFF FAIL with 26 checks passed, among them routing,
+  DRC, LVS, the frozen table, equivalence, the bench, coverage, mutants, IR
+  and the ECO's goals. Slack (setup -57.4 ps at SS; hold +10.2 ps at FF
+  passes), clocks (clock slew 105.3 ps at TT against 60 ps, from the gate
+  copies) and electrical (33 pins over the slew limit at SS) fail, and no
+  record row was written. The setup and slew misses lie on frozen nets that
+  carry the module's taps (see `runs/closure.rst`). The present flow feeds the
+  module from twins of the access and signature registers and splits the
+  gates' register groups by spread; its layout run had not finished when
+  these figures were recorded. The top has not been reassembled over the ECO
+  partition, `make handoff` has not been run at L = 4, and release 1.0 has
+  not been made.
 
 What is open stands in `signoff/pending` with its figure and cause.
 
@@ -102,15 +102,15 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| bench on the patched copy | every run passes | 12 of 12 runs pass at the top and at the partition | bench runs at commit 42a8b22 |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | bench runs at commit 42a8b22 |
-| mutants of the new logic | killed | 3 drawn in `sfb_match`, 3 caught; 28 of 30 and 20 of 20 overall | mutant run at commit 42a8b22 |
-| layout ECO | outline, pins, placement and port budgets kept | 2,874 cells and 530 flops placed with every frozen cell locked at a target density of 0.5; setup +10.5 ps, hold +10.9 ps after placement (estimated) | closure, 6de5b8c |
-| routing of the ECO | no violation | 27 router violations after the clean-up stage with the gate copies; 0 after the earlier clean-up stages, with and without a BUFx4 level under the gates | closure, 5522696; 6de5b8c and 0576872 |
-| clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 248.3 to 379.3 ps at SS with 145.6 ps of slew, against 232.6 to 279.3 ps for the frozen registers (gate copies); 248.8 to 519.1 ps and 466.9 ps with the BUFx4 level | closure, 5522696 and 0576872 |
-| timing of the routed ECO | setup at SS, hold at FF | setup -106.6 ps (SS), hold -36.8 ps (FF), 58 pins over the slew limit (gate copies); setup -139.3 ps, hold -121.0 ps with the BUFx4 level | closure, 5522696 and 0576872 |
-| frozen table, equivalence | held | frozen 7 of 7 (ports, pins, pin order, outline, placement, clock tree), equivalence 6 of 6 | sign-off run, 765aba6 |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; routing, DRC, LVS, slack, clocks, electrical fail | sign-off run, 765aba6 |
+| bench on the patched copy | every run passes | 12 of 12 runs pass at the top and at the partition | sign-off runs of the partition and of the top's function checks, 98bf547 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | sign-off runs of the partition and of the top's function checks, 98bf547 |
+| mutants of the new logic | killed | 30 of 30 and 20 of 20 in control caught at the partition; at the top, 3 drawn in `sfb_match` and 3 caught at commit 42a8b22 | partition sign-off run, 98bf547; mutant run, 42a8b22 |
+| layout ECO | outline, pins, placement and port budgets kept | 2,858 module cells, 537 flops, placed with every frozen cell locked at a target density of 0.5; 122 frozen nets rerouted, the rest kept; setup +23.2 ps, hold +14.4 ps after placement (estimated) | closure, 98bf547 |
+| routing of the ECO | no violation | 0 router violations after the reroute stage; routing, DRC and LVS clean at sign-off | closure, 98bf547 |
+| clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 203.1 to 276.2 ps at SS, all registers 203.1 to 285.0 ps with a mean of 252.8 ps; clock slew 105.3 ps at TT (62 pins over) | closure, 98bf547 |
+| timing of the routed ECO | setup at SS, hold at FF | setup -57.4 ps (SS), hold +10.2 ps (FF); 33 pins over the slew limit at SS (worst 559.7 ps), on frozen nets with module taps | closure, 98bf547 |
+| frozen table, equivalence | held | frozen 7 of 7 (ports, pins, pin order, outline, placement, clock tree), equivalence 6 of 6 | sign-off run, 98bf547 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack, clocks, electrical and record fail | sign-off run, 98bf547 |
 | sign-off, top | SIGNOFF PASS | not run: the top has not been reassembled over the ECO partition | open |
 
 ## Building
