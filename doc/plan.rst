@@ -349,7 +349,8 @@ added after sign-off as an ECO of the partition master, so all four instances
 take it and the outline, pins, SRAM placement and port budgets stay as frozen.
 Its logic is one new module, ``sfb_match``, with the eight entries and their
 enable bits, the 64-bit comparators, the match tags from P2 to P7 and the read
-data of its registers. The frozen modules change only by a gate on the input of
+data of its registers, with twins of the 90 registers that it reads from the
+configuration bus and the event signature. The frozen modules change only by a gate on the input of
 seven existing registers (the two P3 touch tags, one for each set, which
 synthesis keeps in place of the four levels' equal copies; the P7 enqueue and
 underflow tags; and the P8 verdict-valid, enqueue and pass strobes) and by an OR
@@ -365,8 +366,14 @@ signature registers, and no path of the frozen design gains a comparator. The
 first layout of the ECO gated the P2 touch tags with the unregistered OR, and
 that path missed setup by 75.9 ps at SS once routed.
 
-The comparators read the P1 signature registers, which sit by the event pins
-just north of ``clk`` on the east edge. The entries are written from the
+The module registers the configuration access and the event signature itself,
+in twins of the register block's access registers and of the hash's P1
+signature registers, fed from the same data inputs after the ports' hold
+buffers. Every path of the module then starts at a register of its own, and
+the frozen registers' outputs keep their loads: fed from those outputs, the
+first layouts rerouted the 64 signature nets with the module's taps on them,
+and the frozen hash paths from them lost slack. The twins sit by the event
+pins just north of ``clk`` on the east edge. The entries are written from the
 configuration bus, whose pins are further north on the same edge, and are read
 only by the comparators and the read data multiplexer, so they stay with the
 comparators. The match tags end at the P3 touch tags and at the P7 and P8
@@ -385,9 +392,9 @@ commit 13ab29e with the first version of the patch applied, which gated the P2
 touch tags with the unregistered compare, and compared with the synthesis of
 that commit. The two tables below come from that synthesis and were not made
 again for the present patch. Its module, synthesized alone by ``make
-synth-part-eco``, has 537 flops (the entries' compare results take eight
-registers in place of one) and 402.8 um2 of cells, against 530 flops and
-400.7 um2 for the first version.
+synth-part-eco``, has 627 flops (the entries' compare results take eight
+registers in place of one, and the twins 90) and 431.6 um2 of cells, against
+530 flops and 400.7 um2 for the first version.
 
 .. list-table::
    :header-rows: 1

@@ -230,42 +230,21 @@ index 2986cd6..28206da 100644
        st_mark <= probabilistic & p7_ecn;
        st_drop_prob <= probabilistic & !p7_ecn;
        st_drop_penalty <= drop_penalty;
-diff --git a/rtl/sfb_hash.sv b/rtl/sfb_hash.sv
-index 773509c..45b0000 100644
---- a/rtl/sfb_hash.sv
-+++ b/rtl/sfb_hash.sv
-@@ -10,6 +10,7 @@ module sfb_hash #(
-   input  logic                        active,
-   input  logic                        key_load,
-   input  logic [15:0]                 seed,
-+  output logic [63:0]                 p1_signature,
-   output logic [1:0][LEVELS-1:0][7:0] index
- );
- 
-@@ -53,6 +54,8 @@ module sfb_hash #(
-     signature <= ev_signature;
-   end
- 
-+  assign p1_signature = signature;
-+
-   // key generator
-   assign fresh[0] = step(generator);
- 
 diff --git a/rtl/sfb_match.sv b/rtl/sfb_match.sv
 new file mode 100644
-index 0000000..ca5ea4b
+index 0000000..09a7590
 --- /dev/null
 +++ b/rtl/sfb_match.sv
-@@ -0,0 +1,102 @@
+@@ -0,0 +1,124 @@
 +module sfb_match (
 +  input  logic        clk,
 +  input  logic        reset_q,
-+  input  logic        access_valid,
-+  input  logic        access_write,
-+  input  logic [7:0]  access_addr,
-+  input  logic [15:0] access_data,
++  input  logic        cfg_valid,
++  input  logic        cfg_write,
++  input  logic [7:0]  cfg_addr,
++  input  logic [15:0] cfg_wdata,
 +  output logic [15:0] match_read_data,
-+  input  logic [63:0] p1_signature,
++  input  logic [63:0] ev_signature,
 +  input  logic        p2_enqueue,
 +  input  logic        p2_dequeue,
 +  output logic        p2_skip,
@@ -278,6 +257,11 @@ index 0000000..ca5ea4b
 +  localparam logic [7:0] ADDR_MATCH_ENABLE = 8'h20;
 +  localparam logic [2:0] ADDR_MATCH_SIGNATURE = 3'b010;
 +
++  logic                          access_valid;
++  logic                          access_write;
++  logic [7:0]                    access_addr;
++  logic [15:0]                   access_data;
++  logic [63:0]                   p1_signature;
 +  logic                          write_strobe;
 +  logic                          read_strobe;
 +  logic [ENTRIES-1:0]            enable;
@@ -289,6 +273,23 @@ index 0000000..ca5ea4b
 +  logic                          p2_hit;
 +  logic [7:3]                    enqueue_match;
 +  logic [6:3]                    dequeue_match;
++
++  // The module registers the configuration access and the event signature itself, as the
++  // register block and the hash do, so that all its paths start at registers of its own.
++  always_ff @(posedge clk) begin
++    if (!reset_q) begin
++      access_valid <= 1'b0;
++    end else begin
++      access_valid <= cfg_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    access_write <= cfg_write;
++    access_addr <= cfg_addr;
++    access_data <= cfg_wdata;
++    p1_signature <= ev_signature;
++  end
 +
 +  assign write_strobe = access_valid & access_write;
 +  assign read_strobe = access_valid & !access_write;
@@ -360,19 +361,14 @@ index 0000000..ca5ea4b
 +
 +endmodule
 diff --git a/rtl/sfb_part.sv b/rtl/sfb_part.sv
-index 9c81347..75a1cbb 100644
+index 9c81347..1927eeb 100644
 --- a/rtl/sfb_part.sv
 +++ b/rtl/sfb_part.sv
-@@ -74,6 +74,17 @@ module sfb_part #(
+@@ -74,6 +74,12 @@ module sfb_part #(
    logic [15:0]                  tokens;
    logic                         take;
  
-+  logic                         access_valid;
-+  logic                         access_write;
-+  logic [7:0]                   access_addr;
-+  logic [15:0]                  access_data;
 +  logic [15:0]                  match_read_data;
-+  logic [63:0]                  p1_signature;
 +  logic                         p2_skip;
 +  logic                         p6_match_enqueue;
 +  logic                         p6_match_dequeue;
@@ -381,35 +377,27 @@ index 9c81347..75a1cbb 100644
    sfb_part_control u_control (
      .clk            (clk),
      .rst_n          (rst_n),
-@@ -114,6 +125,11 @@ module sfb_part #(
+@@ -114,6 +120,7 @@ module sfb_part #(
      .cfg_addr          (cfg_addr),
      .cfg_wdata         (cfg_wdata),
      .cfg_rdata         (cfg_rdata),
-+    .access_valid      (access_valid),
-+    .access_write      (access_write),
-+    .access_addr       (access_addr),
-+    .access_data       (access_data),
 +    .match_read_data   (match_read_data),
      .ready             (ready),
      .generation        (generation),
      .active            (active),
-@@ -145,9 +161,27 @@ module sfb_part #(
-     .active       (active),
-     .key_load     (key_load),
-     .seed         (seed),
-+    .p1_signature (p1_signature),
+@@ -148,6 +155,23 @@ module sfb_part #(
      .index        (p2_index)
    );
  
 +  sfb_match u_match (
 +    .clk              (clk),
 +    .reset_q          (reset_q),
-+    .access_valid     (access_valid),
-+    .access_write     (access_write),
-+    .access_addr      (access_addr),
-+    .access_data      (access_data),
++    .cfg_valid        (cfg_valid),
++    .cfg_write        (cfg_write),
++    .cfg_addr         (cfg_addr),
++    .cfg_wdata        (cfg_wdata),
 +    .match_read_data  (match_read_data),
-+    .p1_signature     (p1_signature),
++    .ev_signature     (ev_signature),
 +    .p2_enqueue       (p2_enqueue),
 +    .p2_dequeue       (p2_dequeue),
 +    .p2_skip          (p2_skip),
@@ -421,7 +409,7 @@ index 9c81347..75a1cbb 100644
    for (genvar level = 0; level < LEVELS; level++) begin : g_level
      for (genvar set = 0; set < 2; set++) begin : g_set
        sfb_bin_pipe u_pipe (
-@@ -155,6 +189,7 @@ module sfb_part #(
+@@ -155,6 +179,7 @@ module sfb_part #(
          .reset_q           (reset_q),
          .index             (p2_index[set][level]),
          .touch             (p2_touch[set]),
@@ -429,7 +417,7 @@ index 9c81347..75a1cbb 100644
          .tag               (p2_tag[set]),
          .enqueue           (p2_enqueue),
          .dequeue           (p2_dequeue),
-@@ -184,6 +219,9 @@ module sfb_part #(
+@@ -184,6 +209,9 @@ module sfb_part #(
      .bin_empty       (bin_empty),
      .draw            (draw),
      .tokens          (tokens),
@@ -440,32 +428,17 @@ index 9c81347..75a1cbb 100644
      .vd_valid        (vd_valid),
      .vd_mark         (vd_mark),
 diff --git a/rtl/sfb_part_regs.sv b/rtl/sfb_part_regs.sv
-index df85fbc..2791807 100644
+index df85fbc..cd123a8 100644
 --- a/rtl/sfb_part_regs.sv
 +++ b/rtl/sfb_part_regs.sv
-@@ -6,6 +6,11 @@ module sfb_part_regs (
+@@ -6,6 +6,7 @@ module sfb_part_regs (
    input  logic [7:0]  cfg_addr,
    input  logic [15:0] cfg_wdata,
    output logic [15:0] cfg_rdata,
-+  output logic        access_valid,
-+  output logic        access_write,
-+  output logic [7:0]  access_addr,
-+  output logic [15:0] access_data,
 +  input  logic [15:0] match_read_data,
    input  logic        ready,
    input  logic        generation,
    input  logic        active,
-@@ -37,10 +42,6 @@ module sfb_part_regs (
-   localparam logic [7:0] ADDR_STATUS = 8'h10;
-   localparam logic [7:0] ADDR_TOKENS = 8'h11;
- 
--  logic        access_valid;
--  logic        access_write;
--  logic [7:0]  access_addr;
--  logic [15:0] access_data;
-   logic        write_strobe;
- 
-   logic [10:0] threshold;
 @@ -150,7 +151,7 @@ module sfb_part_regs (
      if (!reset_q) begin
        cfg_rdata <= 16'h0000;

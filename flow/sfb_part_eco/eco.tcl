@@ -141,16 +141,41 @@ foreach line $lines {
 puts "eco: sfb_match has [llength $cells] cells and [dict size $port_nets] port bits"
 
 # sources of the module's inputs
-# Each input is a frozen register's output, per eco/signature_match.map. The clock and the
-# scan enable are joined after placement.
-proc input_register {port} {
+# The configuration bus and the event signature reach the module at the data inputs of the
+# register block's and the hash's registers, which the module copies: a buffer beside each
+# such register takes its D net, after the port's hold buffers, so that the copy sees the same
+# arrival. The P2 tags and the reset come from their registers' outputs. The clock and the scan
+# enable are joined after placement. An earlier layout fed the module from the outputs of the
+# access and signature registers: those nets, rerouted with the taps on them in a layout whose
+# other wires stayed, reached 20.6 fF and 263 ps of slew, and the frozen hash paths from the
+# signature registers lost up to 41 ps.
+proc input_source {port} {
   regexp {^([a-z_0-9]+)(\[\d+\])?$} $port -> base index
   switch -glob $base {
-    p1_signature {return "u_hash.signature${index}_reg"}
-    access_* {return "u_regs.$base${index}_reg"}
-    p2_enqueue - p2_dequeue - reset_q {return "u_control.${base}_reg"}
+    ev_signature {return [list d "u_hash.signature${index}_reg"]}
+    cfg_valid {return [list d u_regs.access_valid_reg]}
+    cfg_write {return [list d u_regs.access_write_reg]}
+    cfg_addr {return [list d "u_regs.access_addr${index}_reg"]}
+    cfg_wdata {return [list d "u_regs.access_data${index}_reg"]}
+    p2_enqueue - p2_dequeue - reset_q {return [list q "u_control.${base}_reg"]}
   }
   error "eco: no source for the input $port"
+}
+
+# copy of a frozen register's data input, from a buffer beside the register
+proc tap_input {register net_name} {
+  global buffer_cell
+  set source [frozen_inst $register]
+  set input [$source findITerm D]
+  if {[$input getNet] eq "NULL"} {
+    error "eco: $register has no input net"
+  }
+  set buffer [new_inst $buffer_cell eco_match_tap_[string map {. _} $register]]
+  connect_pin $buffer A [$input getNet]
+  set net [new_net $net_name]
+  connect_pin $buffer Y $net
+  place_near $buffer $input
+  return $net
 }
 
 set match_nets {}
@@ -162,7 +187,12 @@ dict for {port entry} $port_nets {
     continue
   }
   if {$direction eq "input"} {
-    dict set match_nets $net_name [tap [input_register $port] u_match.$port]
+    lassign [input_source $port] side register
+    if {$side eq "d"} {
+      dict set match_nets $net_name [tap_input $register u_match.$port]
+    } else {
+      dict set match_nets $net_name [tap $register u_match.$port]
+    }
   }
 }
 proc match_net {name} {
@@ -473,12 +503,12 @@ connect_pin $tap Y $tap_net
 connect_pin $root A $tap_net
 puts "clock: $index group buffers under the root"
 
-# The tap's frozen net is chosen by clock arrival: first the one that feeds the registers' tree
-# root, which gives the subtree's own delay, then the ungated frozen net whose driver's arrival
-# at SS plus that delay puts the module's registers lead ps ahead of the frozen registers' mean,
-# with 0.5 ps charged for each um between its driver and the root. The module launches into
-# frozen registers on its compare and read-back paths, so it is clocked a little early.
-set lead 20
+# The tap's frozen net is chosen by clock arrival: first the earliest ungated frozen net, which
+# gives the subtree's own delay, then the ungated frozen net whose driver's arrival at SS plus
+# that delay puts the module's registers nearest to the frozen registers' mean, with 0.5 ps
+# charged for each um between its driver and the root. The module meets frozen registers only
+# at the read-back, the match tags and the P2 tags, in both directions, so it is clocked at
+# their mean.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![dict exists $frozen_nets [$net getName]] || ![ungated $net]} {
@@ -524,7 +554,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set subtree [expr {[lindex [module_arrival slow] 0] - [lindex $earliest 1]}]
 set frozen_mean [frozen_arrival slow]
-set target [expr {$frozen_mean - $lead - $subtree}]
+set target [expr {$frozen_mean - $subtree}]
 lassign [iterm_centre [$root findITerm A]] root_x root_y
 set best ""
 foreach candidate $candidates {
@@ -738,8 +768,6 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 write_db $build_dir/eco_placed.odb
 
 # detailed route
-# Nets named in the router's violations lose their wires and are routed again, as in the
-# frozen flow.
 proc violation_nets {report} {
   set handle [open $report]
   set text [read $handle]
@@ -753,23 +781,13 @@ proc violation_nets {report} {
   return [lsort -unique $names]
 }
 
-# The router stops after eight rounds, and the next stage clears what is left.
+# The router stops after eight rounds, and the next stage clears what is left. A second pass
+# that routed again only the nets named in the 12 violations left after eight rounds took 30
+# minutes and ended with the same 12.
 set last_iteration 8
 set drc_report $build_dir/reports/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
-set nets [violation_nets $drc_report]
-if {[llength $nets]} {
-  file copy -force $drc_report $build_dir/reports/eco_route_drc_first.rpt
-  puts "route: rerouting [llength $nets] nets of the router's violations: $nets"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
-  puts "route: [llength [violation_nets $drc_report]] nets in violations after the second pass"
-}
+puts "route: [llength [violation_nets $drc_report]] nets in violations"
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 # fill

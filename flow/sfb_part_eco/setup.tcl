@@ -1,6 +1,12 @@
 source flow/sfb_part/setup.tcl
 set build_dir build/sfb_part_eco
 
+# The module registers the configuration access and the event signature itself, with the same
+# inputs as the register block's and the hash's registers. Synthesis would merge each pair, so
+# both copies are kept, and the patched partition's netlist holds the registers that the layout
+# ECO adds.
+lappend kept_registers u_match.access_* u_match.p1_signature u_regs.access_* u_hash.signature
+
 # new module alone
 # The layout ECO takes its cells from a synthesis of sfb_match by itself. The module has no scan
 # enable for the test inputs of its clock gates, so it gets one as an input ahead of the
