@@ -456,3 +456,9 @@ stage now also splits each gate of the module until no group of its
 registers spreads over 20 um (94 more copies on this layout). The setup and
 slew misses are on frozen nets that carry module taps, which the next
 layout's twins take away.
+
+The layout of that run, drawn from its GDS with the picture script of
+``make pictures-eco`` (whose second picture, the reassembled top, does not
+exist yet), is
+``runs/sfb_part_eco_final.png``: the module's cells fill the east half of the
+logic area more densely than the frozen cells around them.

@@ -13,7 +13,7 @@ the frozen sources and a layout ECO of the signed partition.
 
 ![sfb_top routed, drawn from its GDS with the partitions' layouts in place](runs/sfb_top_die.png)
 
-The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`.
+The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and the latest routed ECO partition (not signed off) in `runs/sfb_part_eco_final.png`.
 
 ## Status
 
@@ -126,6 +126,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; more than one working session on 15 cores at L = 4 |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, for the frozen design and the ECO, in `build/handoff/` |
 | `make eco-src`, `make eco-part`, `make final-part-eco`, `make signoff-part-eco`, `make final-top-eco`, `make signoff-top-eco` | the patched copy of the sources, the layout ECO of the signed partition, and the top reassembled over it, with their sign-off runs |
+| `make pictures`, `make pictures-eco` | layout pictures from the GDS files in `build/pictures/`: the assembled die and the partition, and the ECO's partition and reassembled top |
 | `make final-part`, `make views-part`, `make signoff-part` | the partition to GDS, its views for the top, and its sign-off run |
 | `make final-top`, `make views-top`, `make signoff-top` | the top to GDS, its views, and its sign-off run |
 | `make check-flat`, `check-insertion`, `check-scan`, `check-x`, `check-slvt`, `check-floorplan` | the project's own checks of what `signoff` does not measure |
