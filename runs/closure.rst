@@ -462,3 +462,40 @@ The layout of that run, drawn from its GDS with the picture script of
 exist yet), is
 ``runs/sfb_part_eco_final.png``: the module's cells fill the east half of the
 logic area more densely than the frozen cells around them.
+
+Signature-match ECO: twins of the access and signature registers
+----------------------------------------------------------------
+
+The flow files of commit 22e97a4 feed the module from the data inputs of the
+access and signature registers into 90 twins in the module, clock it at the
+frozen registers' mean, route once, and split the gates' register groups by
+spread in the reroute stage. Its layout was run in a build folder of its own,
+with seven threads for the layout stage (the flow's default is eight). What
+had run when this record was written:
+
+.. code-block:: text
+
+   eco: 627 scan flops, 33 clock gates, 140 clock sinks on the tree
+   clock slow: frozen registers' mean 259.4 ps, the module's mean 259.9 ps, 220.2 to 298.5 ps
+   eco_placed: slow           21.3        0.0       35.0        0.0   (placement estimates, after repair)
+   eco_placed: fast          350.1        0.0       10.4        0.0
+   [INFO DRT-0199]   Number of violations = 15103.   (round 0)
+   [INFO DRT-0199]   Number of violations = 144.     (round 8)
+   route: 101 nets in violations
+   eco_routed: slow         -180.9    -3220.4       -9.4      -27.2   (extracted, before repair)
+   eco_routed: fast          274.5        0.0      -48.4     -539.2
+   reroute: 110 more gate copies on 65 gates, no group spread over 20 um
+   reroute: repair added 106 cells and changed 497 nets
+
+Repair on the extracted wires left one class of setup miss, the module's own
+read-back: from its twin of ``access_addr`` through the address decode and
+the 8 x 65-bit read mux into ``u_regs.cfg_rdata`` (-41.6 ps in repair's
+estimate, with the new nets' wires not yet routed), and mended hold to +6.7
+ps with 85 buffers. A global route of this layout in a trial session had
+read that path at -144 ps before repair, with the mux's output nets running
+tens of microns around the kept wiring. Two changes are open for it: a read
+data register in the module, loaded in the cycle before the read from the
+twin's data input with the word that a same-cycle write lands, so that the
+read-back path is one gate before the OR; or the twin access registers on an
+earlier branch of the module's clock. Either needs a test of a read in the
+cycle after a write to the same register, which the bench does not have.

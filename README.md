@@ -48,7 +48,10 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and t
   carry the module's taps (see `runs/closure.rst`). The present flow feeds the
   module from twins of the access and signature registers and splits the
   gates' register groups by spread; its layout run had not finished when
-  these figures were recorded. The top has not been reassembled over the ECO
+  these figures were recorded, and repair on its extracted wires left the
+  module's own read-back into `cfg_rdata` at -41.6 ps (an estimate), for
+  which a read data register or an earlier clock for the twins is the next
+  change (`runs/closure.rst`). The top has not been reassembled over the ECO
   partition, `make handoff` has not been run at L = 4, and release 1.0 has
   not been made.
 
