@@ -392,9 +392,11 @@ commit 13ab29e with the first version of the patch applied, which gated the P2
 touch tags with the unregistered compare, and compared with the synthesis of
 that commit. The two tables below come from that synthesis and were not made
 again for the present patch. Its module, synthesized alone by ``make
-synth-part-eco``, has 627 flops (the entries' compare results take eight
-registers in place of one, and the twins 90) and 431.6 um2 of cells, against
-530 flops and 400.7 um2 for the first version.
+synth-part-eco``, has 652 flops and 426.6 um2 of cells, against 530 flops and
+400.7 um2 for the first version. The entries' compare results take eight
+registers in place of one, the twins of the access and signature registers 82,
+and the access address is registered decoded, as 33 selects (one for each of
+the module's registers), in place of eight address bits.
 
 .. list-table::
    :header-rows: 1

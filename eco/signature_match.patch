@@ -232,10 +232,10 @@ index 2986cd6..28206da 100644
        st_drop_penalty <= drop_penalty;
 diff --git a/rtl/sfb_match.sv b/rtl/sfb_match.sv
 new file mode 100644
-index 0000000..09a7590
+index 0000000..38dc354
 --- /dev/null
 +++ b/rtl/sfb_match.sv
-@@ -0,0 +1,124 @@
+@@ -0,0 +1,132 @@
 +module sfb_match (
 +  input  logic        clk,
 +  input  logic        reset_q,
@@ -259,7 +259,8 @@ index 0000000..09a7590
 +
 +  logic                          access_valid;
 +  logic                          access_write;
-+  logic [7:0]                    access_addr;
++  logic                          select_enable;
++  logic [ENTRIES-1:0][3:0]       select_signature;
 +  logic [15:0]                   access_data;
 +  logic [63:0]                   p1_signature;
 +  logic                          write_strobe;
@@ -275,7 +276,9 @@ index 0000000..09a7590
 +  logic [6:3]                    dequeue_match;
 +
 +  // The module registers the configuration access and the event signature itself, as the
-+  // register block and the hash do, so that all its paths start at registers of its own.
++  // register block and the hash do, so that all its paths start at registers of its own. The
++  // address is registered decoded, one select for each register, so that the read-back into
++  // the register block's read data register is an AND-OR of the selects and no decoder.
 +  always_ff @(posedge clk) begin
 +    if (!reset_q) begin
 +      access_valid <= 1'b0;
@@ -286,7 +289,7 @@ index 0000000..09a7590
 +
 +  always_ff @(posedge clk) begin
 +    access_write <= cfg_write;
-+    access_addr <= cfg_addr;
++    select_enable <= cfg_addr == ADDR_MATCH_ENABLE;
 +    access_data <= cfg_wdata;
 +    p1_signature <= ev_signature;
 +  end
@@ -298,7 +301,7 @@ index 0000000..09a7590
 +  always_ff @(posedge clk) begin
 +    if (!reset_q) begin
 +      enable <= '0;
-+    end else if (write_strobe && access_addr == ADDR_MATCH_ENABLE) begin
++    end else if (write_strobe && select_enable) begin
 +      enable <= access_data[ENTRIES-1:0];
 +    end
 +  end
@@ -308,9 +311,13 @@ index 0000000..09a7590
 +      localparam logic [7:0] ADDRESS = {ADDR_MATCH_SIGNATURE, 3'(entry), 2'(slice)};
 +
 +      always_ff @(posedge clk) begin
++        select_signature[entry][slice] <= cfg_addr == ADDRESS;
++      end
++
++      always_ff @(posedge clk) begin
 +        if (!reset_q) begin
 +          signature[entry][slice] <= '0;
-+        end else if (write_strobe && access_addr == ADDRESS) begin
++        end else if (write_strobe && select_signature[entry][slice]) begin
 +          signature[entry][slice] <= access_data;
 +        end
 +      end
@@ -347,12 +354,13 @@ index 0000000..09a7590
 +
 +  // read data
 +  always_comb begin
-+    read_value = 16'h0000;
-+    if (access_addr == ADDR_MATCH_ENABLE) begin
-+      read_value = {8'h00, enable};
-+    end
-+    if (access_addr[7:5] == ADDR_MATCH_SIGNATURE) begin
-+      read_value = signature[access_addr[4:2]][access_addr[1:0]];
++    read_value = select_enable ? {8'h00, enable} : 16'h0000;
++    for (int entry = 0; entry < ENTRIES; entry++) begin
++      for (int slice = 0; slice < 4; slice++) begin
++        if (select_signature[entry][slice]) begin
++          read_value |= signature[entry][slice];
++        end
++      end
 +    end
 +  end
 +

@@ -499,3 +499,45 @@ twin's data input with the word that a same-cycle write lands, so that the
 read-back path is one gate before the OR; or the twin access registers on an
 earlier branch of the module's clock. Either needs a test of a read in the
 cycle after a write to the same register, which the bench does not have.
+
+The session that ran this layout ended in the reroute stage, which was then
+run again from the saved layout-stage database.
+
+Signature-match ECO: the access address registered decoded
+----------------------------------------------------------
+
+The read-back class comes from the module's address decode: on the layout
+of commit 98bf547 the path from ``access_addr[1]`` spent 311 ps in the
+decode (an AND5, an AND2 and an inverter driving 8 and 9 loads) before the
+read mux. The patch now registers the address decoded, as 33 selects, one
+for each of the module's registers, each loaded with the compare of the
+bus address against its register's address. Reads and writes then see the
+same selects in the same cycle as they saw the address compares, so the
+module's behaviour is unchanged cycle for cycle, and the read-back is an
+AND-OR of the selects into the OR before ``u_regs.cfg_rdata``. The decode
+moves into the input path from the configuration ports, which has the 533
+ps left after the ports' 300 ps budget.
+
+A read data register loaded one cycle ahead from the bus address, with the
+word of a same-cycle write, was considered and not taken: its mux would sit
+in that same input path, after the port budget, where the decode and the
+8 x 65-bit mux (557 ps on the routed layout) do not fit.
+
+The module, synthesized alone, has 652 flops and 426.6 um2 (627 flops and
+431.6 um2 before). On the patched sources (``signoff run`` with ``--only``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - bench
+     - coverage (lines, branches)
+     - mutants (all, control)
+   * - partition
+     - 15 of 15
+     - 100%, 100%
+     - 100%, 95.0%
+   * - top
+     - 16 of 16
+     - 98.8%, 98.7%
+     - not run
