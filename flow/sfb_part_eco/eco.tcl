@@ -362,26 +362,32 @@ check_placement
 # leaves (two gates and three registers on one such net) made that net 53 fF and clocked its
 # seven leaves, among them the signature and access registers, 43 ps later at SS; the frozen
 # hash paths from those registers then missed setup. Each gate first gets copies, so that none
-# drives more than 12 registers: a gate driving a whole table slice spread its registers over
-# the module and gave 120 ps of clock slew. The registers of a gate are split by halving their
-# spread along its longer side, the gate keeps the group nearest to it, and each other group
-# gets a copy at its middle on the same enable and test enable. The gates and the module's
+# drives more than 12 registers or registers spread over more than 20 um (half perimeter): a
+# gate driving a whole table slice spread its registers over the module and gave 120 ps of
+# clock slew, and copies split by count alone still drove 8 registers over up to 68 um (105.3
+# ps of clock slew at TT). The registers of a gate are split by halving their spread along its
+# longer side, the gate keeps the group nearest to it, and each other group gets a copy at its
+# middle on the same enable and test enable. The split is made here, ahead of repair and
+# routing, because copies added on the routed layout kept the extracted parasitics of the nets
+# they joined: repair then left the test enable net at up to 650 ps of slew, and the copies'
+# registers were clocked up to 424 ps at SS against the module's mean of 261. The gates and the module's
 # ungated registers are then grouped by spread in eights, each group under a clock buffer at its
 # middle, the group buffers under one root buffer at their middle, and the root under a buffer
 # beside the driver of the frozen net that it taps.
-proc split_group {pins most} {
-  if {[llength $pins] <= $most} {
-    return [list $pins]
-  }
+proc split_group {pins most {reach 0}} {
   set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
   set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $most && ($reach == 0 || $width + $height <= $reach))} {
+    return [list $pins]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap pin $pins {list [lindex [iterm_centre $pin] $index] $pin}]
   set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $most] \
-    [split_group [lrange $sorted $half end] $most]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $most $reach] \
+    [split_group [lrange $sorted $half end] $most $reach]]
 }
 proc group_middle {group} {
   set xs [lmap pin $group {lindex [iterm_centre $pin] 0}]
@@ -427,6 +433,7 @@ proc ungated {net} {
 }
 
 set gate_most 12
+set gate_reach [expr {20 * $dbu}]
 set group_most 8
 set clone_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_[lindex $vt_tags 0]]
 set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
@@ -442,7 +449,7 @@ foreach gate $new_gates {
       lappend pins $iterm
     }
   }
-  set groups [split_group $pins $gate_most]
+  set groups [split_group $pins $gate_most $gate_reach]
   lassign [iterm_centre [$gate findITerm GCLK]] gate_x gate_y
   set nearest 0
   set best ""
@@ -658,20 +665,29 @@ foreach end [lsort -integer -index 1 $ends] {
   set length [expr {[llength $frozen_order] + [llength $order]}]
   puts $handle "chain $index scan_in\[$index\] scan_out\[$index\] flops $length"
   puts $handle [join $frozen_order "\n"]
-  # The chain enters the module's flops through a buffer of its own, so that a hold repair on
-  # the link leaves the frozen net as it is.
+  # The chain enters the module's flops through a buffer beside the last frozen flop and leaves
+  # them through one beside the scan output's port buffer, so that the frozen nets at both ends
+  # stay short and the long links between are the ECO's own, open to repair. Placed beside the
+  # module's first flop instead, the entry buffer stretched the last frozen flop's output net
+  # over up to 86 um (340 ps of slew at SS), and the port buffer's input reached 500 ps.
+  set frozen_end [net_driver [$buffer_input getNet]]
   set link [new_inst $buffer_cell eco_match_scan_link_$index]
   connect_pin $link A [$buffer_input getNet]
   set source_net [new_net eco_match_scan_link_${index}_out]
   connect_pin $link Y $source_net
-  place_near $link [[lindex $order 0] findITerm SI]
+  place_near $link $frozen_end
   foreach flop $order {
     connect_pin $flop SI $source_net
     puts $handle "[string map {\\ {}} [$flop getName]] $parity"
     set source_net [[$flop findITerm QN] getNet]
     set parity [expr {1 - $parity}]
   }
-  connect_pin [$buffer_input getInst] A $source_net
+  set exit [new_inst $buffer_cell eco_match_scan_exit_$index]
+  connect_pin $exit A $source_net
+  set exit_net [new_net eco_match_scan_exit_${index}_out]
+  connect_pin $exit Y $exit_net
+  connect_pin [$buffer_input getInst] A $exit_net
+  place_near $exit $buffer_input
   puts "scan: chain $index, [llength $frozen_order] frozen and [llength $order] new flops"
 }
 close $handle

@@ -27,100 +27,6 @@ proc new_cell {name} {
 remove_fillers
 global_route -start_incremental
 
-# clock gate groups
-# The layout stage splits each gate's registers by count, at most 12 to a gate. On the routed
-# ECO a gate copy then drove 8 registers spread over up to 68 um (half perimeter), and 62 of
-# the module's clock pins had more than the 60 ps of clock slew allowed at TT (105.3 ps at
-# worst). Here each gate of the module whose registers spread over more than 20 um is split
-# again, by halving the spread along its longer side until no group spreads over 20 um; the gate
-# keeps the group nearest to it, and each other group gets a copy at its middle on the gate's
-# clock, enable and test enable nets.
-set spread_most [expr {20.0 * $dbu}]
-proc spread {pins} {
-  set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
-  set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-proc split_spread {pins} {
-  global spread_most
-  if {[llength $pins] < 2 || [spread $pins] <= $spread_most} {
-    return [list $pins]
-  }
-  set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
-  set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap pin $pins {list [lindex [iterm_centre $pin] $index] $pin}]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]]] [split_spread [lrange $sorted $half end]]]
-}
-proc middle {pins} {
-  set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
-  set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-}
-set regroup_cells {}
-set regroup_nets {}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[new_cell [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-set copies 0
-foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      lappend pins $iterm
-    }
-  }
-  set groups [split_spread $pins]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  lassign [iterm_centre [$gate findITerm GCLK]] gate_x gate_y
-  set nearest 0
-  set best ""
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [middle [lindex $groups $index]] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $index
-    }
-  }
-  dict set regroup_nets [$net getName] $net
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $nearest} {
-      continue
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] eco_match_clock_regroup_$copies]
-    foreach pin {CLK ENA SE} {
-      set source [[$gate findITerm $pin] getNet]
-      [$copy findITerm $pin] connect $source
-      dict set regroup_nets [$source getName] $source
-    }
-    set gated [odb::dbNet_create $block eco_match_regrouped_clock_$copies]
-    $gated setSigType CLOCK
-    [$copy findITerm GCLK] connect $gated
-    dict set regroup_nets [$gated getName] $gated
-    foreach pin [lindex $groups $index] {
-      $pin disconnect
-      $pin connect $gated
-    }
-    $copy setLocation {*}[middle [lindex $groups $index]]
-    $copy setPlacementStatus PLACED
-    lappend regroup_cells $copy
-    incr copies
-  }
-}
-puts "reroute: $copies more gate copies on [llength $gates] gates, no group spread over 20 um"
-
 set held {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -178,12 +84,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach copy $regroup_cells {
-  $copy setPlacementStatus PLACED
-}
-dict for {name net} $regroup_nets {
-  dict set changed_nets $name $net
-}
 puts "reroute: repair added $repaired cells and changed [dict size $changed_nets] nets"
 detailed_placement
 check_placement
@@ -216,7 +116,9 @@ global_connect
 # ones, and rerouting only the nets that the router named put 13 of them back in an earlier run.
 # Here every signal net with a pin within 2 um of a violation loses its wires as well, so that
 # the router may move the neighbours out of the way, and the partition is routed again with the
-# rest kept, together with the nets that repair changed.
+# rest kept, together with the nets that repair changed. Clock nets nearby keep their wires
+# unless a violation names them: a frozen leaf net rerouted so clocked its registers 28 ps
+# later at SS.
 proc violations {report} {
   set handle [open $report]
   set text [read $handle]
@@ -254,7 +156,7 @@ foreach entry $found {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
         dict set nets [$net getName] 1
       }
     }
