@@ -350,11 +350,13 @@ take it and the outline, pins, SRAM placement and port budgets stay as frozen.
 Its logic is one new module, ``sfb_match``, with the eight entries and their
 enable bits, the 64-bit comparators, the match tags from P2 to P7 and the read
 data of its registers, with twins of the 90 registers that it reads from the
-configuration bus and the event signature. The frozen modules change only by a gate on the input of
+configuration bus and the event signature, and a read data register of its
+own. The frozen modules change only by a gate on the input of
 seven existing registers (the two P3 touch tags, one for each set, which
 synthesis keeps in place of the four levels' equal copies; the P7 enqueue and
 underflow tags; and the P8 verdict-valid, enqueue and pass strobes) and by an OR
-into each bit of the configuration read data register, about 24 cells in all.
+on each bit of the configuration read data after its register, about 24 cells
+in all.
 A matched event takes the existing path of an event that touches no set, so the
 read-modify-write forwarding is not changed. The patch and the list of edits
 that the layout ECO follows are kept in eco/.
@@ -392,11 +394,13 @@ commit 13ab29e with the first version of the patch applied, which gated the P2
 touch tags with the unregistered compare, and compared with the synthesis of
 that commit. The two tables below come from that synthesis and were not made
 again for the present patch. Its module, synthesized alone by ``make
-synth-part-eco``, has 652 flops and 426.6 um2 of cells, against 530 flops and
+synth-part-eco``, has 643 flops and 434.9 um2 of cells, against 530 flops and
 400.7 um2 for the first version. The entries' compare results take eight
-registers in place of one, the twins of the access and signature registers 82,
-and the access address is registered decoded, as 33 selects (one for each of
-the module's registers), in place of eight address bits.
+registers in place of one, the twins of the access and signature registers 90,
+and the module's read data 16. The module's read data register loads on every
+read, as the register block's does, and the two are ORed after their
+registers, ahead of the ``cfg_rdata`` port buffers, so that the register
+block's read path keeps its timing.
 
 .. list-table::
    :header-rows: 1

@@ -7,15 +7,15 @@ u_decide.p7_underflow D   | D & ~u_match.dequeue_match[6]                  | u_m
 u_decide.vd_valid D       | D | u_match.p7_match_enqueue                   | u_match.p7_match_enqueue (u_match.enqueue_match[7] & u_control.reset_q)
 u_decide.st_enqueue D     | D | u_match.p7_match_enqueue                   | u_match.p7_match_enqueue
 u_decide.st_pass D        | D | u_match.p7_match_enqueue                   | u_match.p7_match_enqueue
-u_regs.cfg_rdata[k] D     | D | u_match.match_read_data[k]                 | u_match.match_read_data[k], for k = 0 to 15
+cfg_rdata[k] port buffer A | A | u_match.match_read_data[k]                | u_match.match_read_data[k] (the module's read data register), for k = 0 to 15
 
-# cfg_rdata keeps its clock gate: match_read_data is zero outside a read and during reset, so the OR may sit after the gate's enable logic
+# both read data registers load on every read and clear at reset, each zero outside its own registers, so their OR after the registers equals the OR before them
 
 # new loads on existing register inputs and outputs, no gate
 u_hash.signature[63:0] D       | tap | u_match.ev_signature[63:0], through a buffer beside each register, into the module's copy u_match.p1_signature
 u_regs.access_valid D          | tap | u_match.cfg_valid (that D is cfg_valid & reset_q, which the copy's own reset repeats), copy u_match.access_valid
 u_regs.access_write D          | tap | u_match.cfg_write, copy u_match.access_write
-u_regs.access_addr[7:0] D      | tap | u_match.cfg_addr[7:0], decoded into u_match.select_enable and u_match.select_signature
+u_regs.access_addr[7:0] D      | tap | u_match.cfg_addr[7:0], copy u_match.access_addr
 u_regs.access_data[15:0] D     | tap | u_match.cfg_wdata[15:0], copy u_match.access_data
 u_control.p2_enqueue Q         | tap | u_match.p2_enqueue, through an inverter beside the register
 u_control.p2_dequeue Q         | tap | u_match.p2_dequeue, through an inverter beside the register
@@ -25,8 +25,8 @@ scan_en                        | tap | SE of u_match clock gates, scan enable of
 
 # new registers, all in u_match, with a synchronous reset by u_control.reset_q except the twins of registers that have none
 u_match.p1_signature[63:0]                            | 64 flops  | P1, twin of u_hash.signature
-u_match.access_valid, access_write, access_data[15:0] | 18 flops | twins of u_regs.access_*
-u_match.select_enable, select_signature[31:0]         | 33 flops  | the access address decoded, one select for each of the module's registers (0x20 and 0x40 + 4n + k)
+u_match.access_valid, access_write, access_addr[7:0], access_data[15:0] | 26 flops | twins of u_regs.access_*
+u_match.match_read_data[15:0]                         | 16 flops  | the module's read data, loaded on every read
 u_match.enable[7:0]                                   | 8 flops   | written at partition register 0x20
 u_match.signature[511:0] (entry n slice k = [64n+16k+15:64n+16k]) | 512 flops | written at partition register 0x40 + 4n + k
 u_match.p2_equal[7:0]                                 | 8 flops   | P2, each entry's P1 compare registered; p2_hit is their OR

@@ -232,10 +232,10 @@ index 2986cd6..28206da 100644
        st_drop_penalty <= drop_penalty;
 diff --git a/rtl/sfb_match.sv b/rtl/sfb_match.sv
 new file mode 100644
-index 0000000..38dc354
+index 0000000..52fa710
 --- /dev/null
 +++ b/rtl/sfb_match.sv
-@@ -0,0 +1,132 @@
+@@ -0,0 +1,131 @@
 +module sfb_match (
 +  input  logic        clk,
 +  input  logic        reset_q,
@@ -259,8 +259,7 @@ index 0000000..38dc354
 +
 +  logic                          access_valid;
 +  logic                          access_write;
-+  logic                          select_enable;
-+  logic [ENTRIES-1:0][3:0]       select_signature;
++  logic [7:0]                    access_addr;
 +  logic [15:0]                   access_data;
 +  logic [63:0]                   p1_signature;
 +  logic                          write_strobe;
@@ -276,9 +275,7 @@ index 0000000..38dc354
 +  logic [6:3]                    dequeue_match;
 +
 +  // The module registers the configuration access and the event signature itself, as the
-+  // register block and the hash do, so that all its paths start at registers of its own. The
-+  // address is registered decoded, one select for each register, so that the read-back into
-+  // the register block's read data register is an AND-OR of the selects and no decoder.
++  // register block and the hash do, so that all its paths start at registers of its own.
 +  always_ff @(posedge clk) begin
 +    if (!reset_q) begin
 +      access_valid <= 1'b0;
@@ -289,7 +286,7 @@ index 0000000..38dc354
 +
 +  always_ff @(posedge clk) begin
 +    access_write <= cfg_write;
-+    select_enable <= cfg_addr == ADDR_MATCH_ENABLE;
++    access_addr <= cfg_addr;
 +    access_data <= cfg_wdata;
 +    p1_signature <= ev_signature;
 +  end
@@ -301,7 +298,7 @@ index 0000000..38dc354
 +  always_ff @(posedge clk) begin
 +    if (!reset_q) begin
 +      enable <= '0;
-+    end else if (write_strobe && select_enable) begin
++    end else if (write_strobe && access_addr == ADDR_MATCH_ENABLE) begin
 +      enable <= access_data[ENTRIES-1:0];
 +    end
 +  end
@@ -311,13 +308,9 @@ index 0000000..38dc354
 +      localparam logic [7:0] ADDRESS = {ADDR_MATCH_SIGNATURE, 3'(entry), 2'(slice)};
 +
 +      always_ff @(posedge clk) begin
-+        select_signature[entry][slice] <= cfg_addr == ADDRESS;
-+      end
-+
-+      always_ff @(posedge clk) begin
 +        if (!reset_q) begin
 +          signature[entry][slice] <= '0;
-+        end else if (write_strobe && select_signature[entry][slice]) begin
++        end else if (write_strobe && access_addr == ADDRESS) begin
 +          signature[entry][slice] <= access_data;
 +        end
 +      end
@@ -354,28 +347,35 @@ index 0000000..38dc354
 +
 +  // read data
 +  always_comb begin
-+    read_value = select_enable ? {8'h00, enable} : 16'h0000;
-+    for (int entry = 0; entry < ENTRIES; entry++) begin
-+      for (int slice = 0; slice < 4; slice++) begin
-+        if (select_signature[entry][slice]) begin
-+          read_value |= signature[entry][slice];
-+        end
-+      end
++    read_value = 16'h0000;
++    if (access_addr == ADDR_MATCH_ENABLE) begin
++      read_value = {8'h00, enable};
++    end
++    if (access_addr[7:5] == ADDR_MATCH_SIGNATURE) begin
++      read_value = signature[access_addr[4:2]][access_addr[1:0]];
 +    end
 +  end
 +
-+  // zero outside a read, so that it can be ORed into the read data register's input
-+  assign match_read_data = (reset_q && read_strobe) ? read_value : 16'h0000;
++  // The module's read data register loads on every read, as the register block's does, and
++  // the two are ORed after their registers, so that the register block's read path is kept.
++  always_ff @(posedge clk) begin
++    if (!reset_q) begin
++      match_read_data <= 16'h0000;
++    end else if (read_strobe) begin
++      match_read_data <= read_value;
++    end
++  end
 +
 +endmodule
 diff --git a/rtl/sfb_part.sv b/rtl/sfb_part.sv
-index 9c81347..1927eeb 100644
+index 9c81347..abdabd7 100644
 --- a/rtl/sfb_part.sv
 +++ b/rtl/sfb_part.sv
-@@ -74,6 +74,12 @@ module sfb_part #(
+@@ -74,6 +74,13 @@ module sfb_part #(
    logic [15:0]                  tokens;
    logic                         take;
  
++  logic [15:0]                  regs_read_data;
 +  logic [15:0]                  match_read_data;
 +  logic                         p2_skip;
 +  logic                         p6_match_enqueue;
@@ -385,15 +385,16 @@ index 9c81347..1927eeb 100644
    sfb_part_control u_control (
      .clk            (clk),
      .rst_n          (rst_n),
-@@ -114,6 +120,7 @@ module sfb_part #(
+@@ -113,7 +120,7 @@ module sfb_part #(
+     .cfg_write         (cfg_write),
      .cfg_addr          (cfg_addr),
      .cfg_wdata         (cfg_wdata),
-     .cfg_rdata         (cfg_rdata),
-+    .match_read_data   (match_read_data),
+-    .cfg_rdata         (cfg_rdata),
++    .cfg_rdata         (regs_read_data),
      .ready             (ready),
      .generation        (generation),
      .active            (active),
-@@ -148,6 +155,23 @@ module sfb_part #(
+@@ -148,6 +155,26 @@ module sfb_part #(
      .index        (p2_index)
    );
  
@@ -414,10 +415,13 @@ index 9c81347..1927eeb 100644
 +    .p7_match_enqueue (p7_match_enqueue)
 +  );
 +
++  // Both read data registers load on every read, each with zero outside its own registers.
++  assign cfg_rdata = regs_read_data | match_read_data;
++
    for (genvar level = 0; level < LEVELS; level++) begin : g_level
      for (genvar set = 0; set < 2; set++) begin : g_set
        sfb_bin_pipe u_pipe (
-@@ -155,6 +179,7 @@ module sfb_part #(
+@@ -155,6 +182,7 @@ module sfb_part #(
          .reset_q           (reset_q),
          .index             (p2_index[set][level]),
          .touch             (p2_touch[set]),
@@ -425,7 +429,7 @@ index 9c81347..1927eeb 100644
          .tag               (p2_tag[set]),
          .enqueue           (p2_enqueue),
          .dequeue           (p2_dequeue),
-@@ -184,6 +209,9 @@ module sfb_part #(
+@@ -184,6 +212,9 @@ module sfb_part #(
      .bin_empty       (bin_empty),
      .draw            (draw),
      .tokens          (tokens),
@@ -435,24 +439,3 @@ index 9c81347..1927eeb 100644
      .take            (take),
      .vd_valid        (vd_valid),
      .vd_mark         (vd_mark),
-diff --git a/rtl/sfb_part_regs.sv b/rtl/sfb_part_regs.sv
-index df85fbc..cd123a8 100644
---- a/rtl/sfb_part_regs.sv
-+++ b/rtl/sfb_part_regs.sv
-@@ -6,6 +6,7 @@ module sfb_part_regs (
-   input  logic [7:0]  cfg_addr,
-   input  logic [15:0] cfg_wdata,
-   output logic [15:0] cfg_rdata,
-+  input  logic [15:0] match_read_data,
-   input  logic        ready,
-   input  logic        generation,
-   input  logic        active,
-@@ -150,7 +151,7 @@ module sfb_part_regs (
-     if (!reset_q) begin
-       cfg_rdata <= 16'h0000;
-     end else if (access_valid && !access_write) begin
--      cfg_rdata <= read_value;
-+      cfg_rdata <= read_value | match_read_data;
-     end
-   end
- 

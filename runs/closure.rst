@@ -487,57 +487,107 @@ had run when this record was written:
    reroute: 110 more gate copies on 65 gates, no group spread over 20 um
    reroute: repair added 106 cells and changed 497 nets
 
-Repair on the extracted wires left one class of setup miss, the module's own
-read-back: from its twin of ``access_addr`` through the address decode and
-the 8 x 65-bit read mux into ``u_regs.cfg_rdata`` (-41.6 ps in repair's
-estimate, with the new nets' wires not yet routed), and mended hold to +6.7
-ps with 85 buffers. A global route of this layout in a trial session had
-read that path at -144 ps before repair, with the mux's output nets running
-tens of microns around the kept wiring. Two changes are open for it: a read
-data register in the module, loaded in the cycle before the read from the
-twin's data input with the word that a same-cycle write lands, so that the
-read-back path is one gate before the OR; or the twin access registers on an
-earlier branch of the module's clock. Either needs a test of a read in the
-cycle after a write to the same register, which the bench does not have.
+Repair on the extracted wires left one class of setup miss, into the read
+data register ``u_regs.cfg_rdata`` (-41.6 ps in repair's estimate, with the
+new nets' wires not yet routed), and mended hold to +6.7 ps with 85 buffers.
+That class was first taken for the module's own read-back; the final stage's
+path report (below) shows it running through the frozen read mux.
 
 The session that ran this layout ended in the reroute stage, which was then
-run again from the saved layout-stage database.
+run again from the saved layout-stage database. It did not route clean, and
+its final stage (``flow/sfb_part_eco/final.tcl``, OpenROAD on the extracted
+layout) read:
+
+.. code-block:: text
+
+   reroute: 110 more gate copies on 65 gates, no group spread over 20 um
+   reroute: repair added 106 cells and changed 497 nets
+   reroute: 144 violations in build/sfb_part_eco/reports/eco_route_drc.rpt
+   reroute: 791 nets lose their wires
+   reroute: 113 violations left
+   clock slow: the 627 registers of u_match 211.3 to 424.1 ps
+   slack slow setup: worst -105.8 ps, total -433.6 ps, 20 endpoints failing
+   slack fast hold: worst -104.0 ps, total -1948.8 ps, 74 endpoints failing
+   eco_match_clock_regroup_96/SE         320.00  652.18 -332.18 (VIOLATED)
+   eco_match_scan_link_3/A               320.00  340.53  -20.53 (VIOLATED)
+   _48502_/A                             320.00  499.98 -179.98 (VIOLATED)
+
+No sign-off run was made on it. Three causes were read from it, and the flow
+files of the next layout carry a fix for each:
+
+- The gate copies that the reroute stage adds join nets whose parasitics come
+  from the extraction before them, so repair sees the test enable and enable
+  nets as they were, and the copies' registers are clocked up to 424 ps at
+  SS. The split by spread now happens in the layout stage, with the split by
+  count, ahead of repair and routing.
+- The entry buffer of each scan chain's module share sat beside the module's
+  first flop, up to 86 um from the last frozen flop, whose output net then
+  reached 340 ps of slew; the module's last flop drove the scan output's port
+  buffer over 73 um (500 ps). The entry buffer now sits beside the last
+  frozen flop, and an exit buffer beside the port buffer.
+- The 144 violations after the layout stage sat at the south-east corner of
+  the SRAM of level 1, set 0 (x 50 to 70 um, y 80 to 100 um), and the
+  neighbour rip-up took 791 nets, a frozen clock leaf among them: the frozen
+  read path from ``u_regs.access_addr[7]`` was launched 28 ps later than in
+  the signed layout. Clock nets near a violation now keep their wires unless
+  the violation names them.
+
+The read-back misses of this layout (-56.2 ps at ``u_regs.cfg_rdata[4]``)
+run through the frozen read mux, not the module's, and so did the -57.4 ps
+of the layout of commit 98bf547 (its cells ``_47583_`` to ``_47661_`` are
+frozen). The frozen path has +64.6 ps in the signed layout (OpenROAD, signed
+parasitics), and the ECO adds the OR gate at the register's input (51 ps at
+SS) and the later launch.
 
 Signature-match ECO: the access address registered decoded
 ----------------------------------------------------------
 
-The read-back class comes from the module's address decode: on the layout
-of commit 98bf547 the path from ``access_addr[1]`` spent 311 ps in the
-decode (an AND5, an AND2 and an inverter driving 8 and 9 loads) before the
-read mux. The patch now registers the address decoded, as 33 selects, one
-for each of the module's registers, each loaded with the compare of the
-bus address against its register's address. Reads and writes then see the
-same selects in the same cycle as they saw the address compares, so the
-module's behaviour is unchanged cycle for cycle, and the read-back is an
-AND-OR of the selects into the OR before ``u_regs.cfg_rdata``. The decode
-moves into the input path from the configuration ports, which has the 533
-ps left after the ports' 300 ps budget.
+Commit beff281 registered the module's access address decoded, as 33
+selects (one for each of the module's registers), so that the module's own
+read-back into the OR before ``u_regs.cfg_rdata`` became an AND-OR of the
+selects. Reads and writes see the same selects in the same cycle as they saw
+the address compares, so the module's behaviour is unchanged cycle for
+cycle; bench, coverage and mutants passed at the partition (15 of 15,
+100%/100%, 100%/95.0%) and bench and coverage at the top (16 of 16,
+98.8%/98.7%). A read data register loaded one cycle ahead from the bus
+address was considered and not taken, since its mux would sit in the input
+path after the ports' 300 ps budget.
 
-A read data register loaded one cycle ahead from the bus address, with the
-word of a same-cycle write, was considered and not taken: its mux would sit
-in that same input path, after the port budget, where the decode and the
-8 x 65-bit mux (557 ps on the routed layout) do not fit.
+Its layout (flow files of that commit, seven threads, own build folder)
+routed clean in the layout stage and stayed clean through the reroute
+stage, which still copied gates on the routed layout (29 copies). Its final
+stage read:
 
-The module, synthesized alone, has 652 flops and 426.6 um2 (627 flops and
-431.6 um2 before). On the patched sources (``signoff run`` with ``--only``):
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
+   clock slow: the 652 registers of u_match 218.8 to 312.2 ps
+   slack slow setup: worst -60.2 ps, total -766.5 ps, 23 endpoints failing
+   slack fast hold: worst 2.3 ps, total 0.0 ps, 0 endpoints failing
+      -60.2      8  cfg_addr[4] -> u_match.select_signature[10]_reg/D
+      -24.9      9  u_regs.access_addr[7]_reg/QN -> u_regs.cfg_rdata[7]_reg/D
+      -22.3      9  u_hash.signature[59]_reg/QN -> u_hash.g_set[0].g_level[3].bin_index[7]_reg/D
+   eco_match_scan_link_3/A               320.00  398.99  -78.99 (VIOLATED)
 
-   * - Level
-     - bench
-     - coverage (lines, branches)
-     - mutants (all, control)
-   * - partition
-     - 15 of 15
-     - 100%, 100%
-     - 100%, 95.0%
-   * - top
-     - 16 of 16
-     - 98.8%, 98.7%
-     - not run
+The decode moved into the input path: after the port's budget and the
+frozen hold buffers (125 ps) it had about 300 ps, and the selects, spread
+over the module and clocked at 202 ps against the port's reference of 301
+ps, missed by up to 60.2 ps. The module's own read-back had not been among
+the failing paths of the twins layout either. The decode therefore goes back
+to the read side, and the patch returns to the twin of ``access_addr``.
+
+The paths that missed at ``u_regs.cfg_rdata`` in this layout and the
+earlier ones run through the frozen read mux. Traced cell by cell, the path
+from ``u_regs.access_addr[7]`` to ``cfg_rdata[4]`` has +64.6 ps in the signed
+layout (OpenROAD, signed parasitics) and -15.7 ps here: the OR at the
+register's input costs 43 ps, coupling to the module's wires adds 2.9 fF to
+the frozen net ``_23931_`` (about 30 ps), and the launch clock is 12.5 ps
+later. The patch therefore gives the module a read data register of its own,
+loaded on every read as the register block's is, and ORs the two after their
+registers, at the inputs of the ``cfg_rdata`` port buffers, where the output
+path has several hundred ps to spare. Both registers clear at reset and each
+is zero outside its own registers, so the port sees the same value in every
+cycle as before. The module has 643 flops and 434.9 um2.
+
+On the patched sources with the module's read data register (``signoff run``
+with ``--only``): partition bench 15 of 15, coverage 100%/100%, mutants
+100%/95.0%; top bench 16 of 16, coverage 98.8%/98.7%.

@@ -236,18 +236,19 @@ foreach port {p2_skip p6_match_enqueue p6_match_dequeue p7_match_enqueue} {
 }
 puts "eco: [llength $new_flops] scan flops, [llength $new_gates] clock gates, [llength $clock_sinks] clock sinks on the tree"
 
-# gates on frozen register inputs
-# Each gate takes the register's present input net and drives a new net into its D pin.
-proc gate_input {register cell inputs name} {
-  set inst [frozen_inst $register]
-  set d [$inst findITerm D]
+# gates on frozen cell inputs
+# Each gate takes the cell's present input net and drives a new net into that pin, the D pin
+# of a register unless another is named.
+proc gate_input {cell_name cell inputs name {pin D}} {
+  set inst [frozen_inst $cell_name]
+  set d [$inst findITerm $pin]
   set present [$d getNet]
   set gate [new_inst $cell $name]
   connect_pin $gate A $present
   connect_pin $gate B [lindex $inputs 0]
   set net [new_net ${name}_out]
   connect_pin $gate Y $net
-  connect_pin $inst D $net
+  connect_pin $inst $pin $net
   place_near $gate $d
   return $gate
 }
@@ -300,9 +301,22 @@ foreach register {vd_valid st_enqueue st_pass} {
 }
 
 # read data
+# The module's read data register is ORed with the register block's after both registers, at
+# the input of each cfg_rdata port buffer. ORed into the register block's D pins instead, the
+# gate (43 to 51 ps at SS) and the coupling of the module's wires took the frozen read path
+# from +64.6 ps to between -15.7 and -57.4 ps.
 for {set bit 0} {$bit < 16} {incr bit} {
-  gate_input u_regs.cfg_rdata\[$bit\]_reg $or_cell [list [match_net [lindex [dict get $port_nets match_read_data\[$bit\]] 1]]] \
-    eco_match_cfg_rdata_$bit
+  set port_buffer ""
+  foreach iterm [[[$block findBTerm cfg_rdata\[$bit\]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [[$iterm getInst] getName]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "eco: cfg_rdata\[$bit\] has no port buffer"
+  }
+  gate_input $port_buffer $or_cell [list [match_net [lindex [dict get $port_nets match_read_data\[$bit\]] 1]]] \
+    eco_match_cfg_rdata_$bit A
 }
 
 # placement
