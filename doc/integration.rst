@@ -812,11 +812,11 @@ and moves no cell of the signed partition. It keeps the cell name
 clock tree and the port budgets given above, so the placement data of this
 document holds for it unchanged; the module's registers hang on a clock
 subtree of their own, fed by one buffer on the frozen tree. With the present
-patch its 627 new flops (512 entry bits, 8 enable bits, 8 registered
-compares, 9 match tags and 90 twins of the access and signature registers)
-join the four chains at their ends, which takes each partition chain from
-1,069 or 1,070 flops to 1,226 or 1,227 (layout stage of the flow files of
-commit 22e97a4, not signed off).
+patch its 643 new flops (512 entry bits, 8 enable bits, 8 registered
+compares, 9 match tags, 16 read data bits and 90 twins of the access and
+signature registers) join the four chains at their ends, which takes each
+partition chain from 1,069 or 1,070 flops to 1,230 or 1,231 (layout stage of
+the flow files of commit 4e7f2a4).
 
 The top is reassembled over the ECO partition with the frozen top's
 placement, wires and pins, and with the ECO partition's LEF, Liberty and GDS

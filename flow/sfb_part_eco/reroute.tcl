@@ -21,6 +21,22 @@ foreach corner {slow fast} {
 report_corner_slack eco_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+proc violations {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n[^\n]*\n?\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    lappend found [list $sources $x0 $y0 $x1 $y1]
+  }
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count != [llength $found]} {
+    error "reroute: $report holds $count violations, of which [llength $found] were read"
+  }
+  return $found
+}
+
 proc new_cell {name} {
   return [expr {[string match u_match.* $name] || [string match eco_match_* $name]}]
 }
@@ -85,8 +101,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "reroute: repair added $repaired cells and changed [dict size $changed_nets] nets"
+
+# crowded spots
+# The layout stage's violations can sit in one spot that the router does not clear: 144 of
+# them under the south edge of the SRAM of level 1, set 0, in one layout, of which 113 were
+# left after the neighbours' wires were taken up and routed again. The module's cells within
+# 3 um of a violation are moved out, under placement blockages that legalisation honours, and
+# their nets lose their wires.
+set spread [expr {round(3.0 * $dbu)}]
+set blockages {}
+set moved 0
+foreach entry [violations $build_dir/reports/eco_route_drc.rpt] {
+  lassign $entry sources x0 y0 x1 y1
+  set xmin [expr {round($x0 * $dbu) - $spread}]
+  set ymin [expr {round($y0 * $dbu) - $spread}]
+  set xmax [expr {round($x1 * $dbu) + $spread}]
+  set ymax [expr {round($y1 * $dbu) + $spread}]
+  lappend blockages [odb::dbBlockage_create $block $xmin $ymin $xmax $ymax]
+  foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]] || [$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $xmin || [$box xMin] > $xmax || [$box yMax] < $ymin || [$box yMin] > $ymax} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "reroute: [llength $blockages] crowded spots, $moved of the module's cells moved out"
 detailed_placement
 check_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 dict for {name status} $held {
   [$block findInst $name] setPlacementStatus $status
 }
@@ -119,22 +174,6 @@ global_connect
 # rest kept, together with the nets that repair changed. Clock nets nearby keep their wires
 # unless a violation names them: a frozen leaf net rerouted so clocked its registers 28 ps
 # later at SS.
-proc violations {report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set found {}
-  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
-      {srcs:([^\n]*)\n[^\n]*\n?\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-    lappend found [list $sources $x0 $y0 $x1 $y1]
-  }
-  set count [regexp -all -line {^\s*violation type:} $text]
-  if {$count != [llength $found]} {
-    error "reroute: $report holds $count violations, of which [llength $found] were read"
-  }
-  return $found
-}
-
 set reach [expr {round(2.0 * $dbu)}]
 set report $build_dir/reports/eco_route_drc.rpt
 set found [violations $report]
