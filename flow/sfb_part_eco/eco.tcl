@@ -386,7 +386,7 @@ check_placement
 # they joined: repair then left the test enable net at up to 650 ps of slew, and the copies'
 # registers were clocked up to 424 ps at SS against the module's mean of 261. The gates and the module's
 # ungated registers are then grouped by spread in eights, each group under a clock buffer at its
-# middle, the group buffers under one root buffer at their middle, and the root under a buffer
+# middle, and the group buffers in eights under middle buffers, which the root drives from
 # beside the driver of the frozen net that it taps.
 proc split_group {pins most {reach 0}} {
   set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
@@ -451,7 +451,6 @@ set gate_reach [expr {20 * $dbu}]
 set group_most 8
 set clone_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_[lindex $vt_tags 0]]
 set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
-set tap_buffer BUFx4f_ASAP7_75t_[lindex $vt_tags 0]
 set gate_sinks {}
 set copies 0
 foreach gate $new_gates {
@@ -500,15 +499,11 @@ set sinks [concat $gate_sinks [lmap sink $clock_sinks {
 }]]
 puts "clock: [llength $new_gates] gates and $copies copies, [llength $sinks] sinks of the module's tree"
 
-set root [new_inst $clock_buffer eco_match_clock_root]
-set root_net [clock_net eco_match_clock_root_out]
-connect_pin $root Y $root_net
 set buffer_pins {}
 set index 0
 foreach group [split_group $sinks $group_most] {
   set buffer [new_inst $clock_buffer eco_match_clock_buffer_$index]
   set net [clock_net eco_match_clock_buffer_${index}_out]
-  connect_pin $buffer A $root_net
   connect_pin $buffer Y $net
   foreach pin $group {
     connect_pin [$pin getInst] [[$pin getMTerm] getName] $net
@@ -517,12 +512,31 @@ foreach group [split_group $sinks $group_most] {
   lappend buffer_pins [$buffer findITerm A]
   incr index
 }
-place_at $root {*}[group_middle $buffer_pins]
-set tap [new_inst $tap_buffer eco_match_clock_tap]
-set tap_net [clock_net eco_match_clock_tap_out]
-connect_pin $tap Y $tap_net
-connect_pin $root A $tap_net
-puts "clock: $index group buffers under the root"
+
+# The group buffers hang in eights on middle buffers, which the root drives. With the gates
+# split by spread there are about 64 group buffers, and a root that drove them all had a net
+# of 900 ps slew at SS once routed. The root is itself the tap on the frozen net, so that the
+# subtree keeps its number of stages.
+set root [new_inst $clock_buffer eco_match_clock_root]
+set root_net [clock_net eco_match_clock_root_out]
+connect_pin $root Y $root_net
+set middle_pins {}
+set middles 0
+foreach group [split_group $buffer_pins $group_most] {
+  set buffer [new_inst $clock_buffer eco_match_clock_middle_$middles]
+  set net [clock_net eco_match_clock_middle_${middles}_out]
+  connect_pin $buffer A $root_net
+  connect_pin $buffer Y $net
+  foreach pin $group {
+    connect_pin [$pin getInst] A $net
+  }
+  place_at $buffer {*}[group_middle $group]
+  lappend middle_pins [$buffer findITerm A]
+  incr middles
+}
+lassign [group_middle $middle_pins] root_x root_y
+set tap $root
+puts "clock: $index group buffers under $middles middle buffers and the root"
 
 # The tap's frozen net is chosen by clock arrival: first the earliest ungated frozen net, which
 # gives the subtree's own delay, then the ungated frozen net whose driver's arrival at SS plus
@@ -576,7 +590,6 @@ estimate_parasitics -placement
 set subtree [expr {[lindex [module_arrival slow] 0] - [lindex $earliest 1]}]
 set frozen_mean [frozen_arrival slow]
 set target [expr {$frozen_mean - $subtree}]
-lassign [iterm_centre [$root findITerm A]] root_x root_y
 set best ""
 foreach candidate $candidates {
   set time [rise_arrival [get_pins [iterm_name [lindex $candidate 1]]] slow]

@@ -138,10 +138,11 @@ foreach entry [violations $build_dir/reports/eco_route_drc.rpt] {
 }
 puts "reroute: [llength $blockages] crowded spots, $moved of the module's cells moved out"
 detailed_placement
-check_placement
+# the blockages go before the check, which counts the frozen cells under them as off the rows
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+check_placement
 dict for {name status} $held {
   [$block findInst $name] setPlacementStatus $status
 }
