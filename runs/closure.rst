@@ -591,3 +591,44 @@ cycle as before. The module has 643 flops and 434.9 um2.
 On the patched sources with the module's read data register (``signoff run``
 with ``--only``): partition bench 15 of 15, coverage 100%/100%, mutants
 100%/95.0%; top bench 16 of 16, coverage 98.8%/98.7%.
+
+Signature-match ECO: read data register, gates split ahead of routing
+---------------------------------------------------------------------
+
+The flow files of commit 5c9f7fc carry the module's read data register (the
+OR at the ``cfg_rdata`` port buffers), the gate split by count and by spread
+in the layout stage, the scan links beside the frozen chain ends, a clock
+subtree of root, 8 middle buffers and 64 group buffers, and the reroute
+stage that moves the module's cells out of the layout stage's crowded spots.
+Commit 825ef5d had a root that drove all 64 group buffers: its net routed to
+900 ps of slew at SS, the routed layout read -268.7 ps setup and -255.7 ps
+hold, and that run was stopped in its reroute stage. The run of 5c9f7fc
+(own build folder, eight threads) read:
+
+.. code-block:: text
+
+   eco: 643 scan flops, 34 clock gates, 141 clock sinks on the tree
+   clock: 34 gates and 148 copies, 323 sinks of the module's tree
+   clock: 64 group buffers under 8 middle buffers and the root
+   clock slow: frozen registers' mean 259.4 ps, the module's mean 227.8 ps, 200.1 to 244.4 ps
+   scan: chain 0, 1069 frozen and 161 new flops
+   eco_placed: slow           29.2        0.0       34.8        0.0   (placement estimates)
+   eco_placed: fast          340.1        0.0       14.4        0.0
+   [INFO DRT-0199]   Number of violations = 14.      (round 8)
+   eco_routed: slow          -90.3    -3419.8       30.2        0.0   (extracted, before repair)
+   eco_routed: fast          296.6        0.0        7.6        0.0
+   reroute: repair added 19 cells and changed 70 nets
+   reroute: 14 crowded spots, 216 of the module's cells moved out
+   reroute: 141 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 29042.   (round 0 of the reroute)
+
+Register clock slew came to 42.0 ps at SS after placement (72.4 ps with the
+gates split on the routed layout). The root is now the tap itself, so the
+module is clocked 31.6 ps ahead of the frozen registers' mean: no ungated
+frozen net is earlier than ``clknet_0_clk``, which the tap choice took. Repair
+on the extracted wires ended at -5.5 ps at SS (its estimate, with the
+repaired nets not yet routed), on the frozen hash path into
+``u_hash.g_set[1].g_level[0].bin_index[3]``, which repair may not change,
+and at +7.6 ps of hold at FF. The reroute stage's detailed route was still
+in its first rounds when this record was written, so this layout has no
+final stage, views or sign-off run yet.

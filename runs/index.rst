@@ -154,3 +154,30 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0 (router and sign-off)
      - cell area 4,827.6
+   * - closure (twins)
+     - sfb_part_eco
+     - layout, reroute and final stages, no sign-off run; reroute left 113 router violations
+     - -105.8
+     - -433.6
+     - -104.0
+     - 0
+     - 113 (router)
+     - 3,006 module cells
+   * - closure (decoded address)
+     - sfb_part_eco
+     - layout, reroute, final and view stages, no sign-off run
+     - -60.2
+     - -766.5
+     - +2.3
+     - 0
+     - 0 (router)
+     - 2,825 module cells
+   * - closure (read data register)
+     - sfb_part_eco
+     - layout stage; reroute stage not finished
+     - +29.2 (placement), -90.3 (routed, before repair)
+     - 0 (placement)
+     - +14.4 (placement), +7.6 (routed)
+     - 0
+     - 14 (router, layout stage)
+     - 3,022 module cells

@@ -45,13 +45,16 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and t
   passes), clocks (clock slew 105.3 ps at TT against 60 ps, from the gate
   copies) and electrical (33 pins over the slew limit at SS) fail, and no
   record row was written. The setup and slew misses lie on frozen nets that
-  carry the module's taps (see `runs/closure.rst`). The present flow feeds the
-  module from twins of the access and signature registers and splits the
-  gates' register groups by spread; its layout run had not finished when
-  these figures were recorded, and repair on its extracted wires left the
-  module's own read-back into `cfg_rdata` at -41.6 ps (an estimate), for
-  which a read data register or an earlier clock for the twins is the next
-  change (`runs/closure.rst`). The top has not been reassembled over the ECO
+  carry the module's taps (see `runs/closure.rst`). The present flow (commit
+  5c9f7fc) feeds the module from twins of the access and signature registers,
+  gives it a read data register ORed after the register block's at the
+  `cfg_rdata` port buffers, splits the gates' register groups by count and by
+  spread ahead of routing, and moves the module's cells out of the router's
+  crowded spots in the reroute stage. Its layout run was in the reroute
+  stage's detailed route when these figures were recorded (placement
+  estimates: setup +29.2 ps, hold +14.4 ps; repair on the extracted wires:
+  -5.5 ps at SS on a frozen hash path, an estimate), so it has no sign-off run
+  yet (`runs/closure.rst`). The top has not been reassembled over the ECO
   partition, `make handoff` has not been run at L = 4, and release 1.0 has
   not been made.
 
@@ -105,10 +108,11 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| bench on the patched copy | every run passes | 12 of 12 runs pass at the top and at the partition | sign-off runs of the partition and of the top's function checks, 98bf547 |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.7% | sign-off runs of the partition and of the top's function checks, 98bf547 |
+| bench on the patched copy | every run passes | 15 of 15 at the partition, 16 of 16 at the top | function checks (`signoff run --only`) of the partition and the top, 4e7f2a4 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.8% | function checks of the partition and the top, 4e7f2a4 |
 | mutants of the new logic | killed | 30 of 30 and 20 of 20 in control caught at the partition; at the top, 3 drawn in `sfb_match` and 3 caught at commit 42a8b22 | partition sign-off run, 98bf547; mutant run, 42a8b22 |
 | layout ECO | outline, pins, placement and port budgets kept | 2,858 module cells, 537 flops, placed with every frozen cell locked at a target density of 0.5; 122 frozen nets rerouted, the rest kept; setup +23.2 ps, hold +14.4 ps after placement (estimated) | closure, 98bf547 |
+| layout ECO, present flow | outline, pins, placement and port budgets kept | 3,022 module cells, 643 flops, 148 gate copies; 123 frozen nets rerouted, the rest kept; setup +29.2 ps, hold +14.4 ps after placement (estimated); module registers clocked 201.2 to 245.1 ps at SS, register clock slew up to 42.0 ps (estimated); 14 router violations after the layout stage; reroute stage not finished | closure, 5c9f7fc |
 | routing of the ECO | no violation | 0 router violations after the reroute stage; routing, DRC and LVS clean at sign-off | closure, 98bf547 |
 | clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 203.1 to 276.2 ps at SS, all registers 203.1 to 285.0 ps with a mean of 252.8 ps; clock slew 105.3 ps at TT (62 pins over) | closure, 98bf547 |
 | timing of the routed ECO | setup at SS, hold at FF | setup -57.4 ps (SS), hold +10.2 ps (FF); 33 pins over the slew limit at SS (worst 559.7 ps), on frozen nets with module taps | closure, 98bf547 |
