@@ -181,3 +181,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 14 (router, layout stage)
      - 3,022 module cells
+   * - clean-build
+     - sfb_part, sfb_top
+     - ``make signoff`` from a fresh clone, frozen steps; SIGNOFF PASS at both levels
+     - +20.9 (sfb_part), +13.5 (sfb_top)
+     - 0
+     - +11.2 (sfb_part), +16.0 (sfb_top)
+     - 0
+     - 0
+     - 12,664 and 56,239 (die)

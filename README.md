@@ -30,10 +30,13 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and t
   clock slew 36.6 ps at TT), electrical, IR (2.05%), power and the goals.
   Flat timing over both levels is clean (setup +17.5 ps at SS, hold +11.2 ps
   at FF) and the insertion delay is 134.4 to 421.1 ps against 595 ps.
-- `make signoff` has not been run end to end from a clean checkout at L = 4:
-  each level's figures come from its stages and sign-off runs in a build
-  folder kept between working sessions, in which every stage reruns when the
-  content of its inputs changes.
+- `make signoff` from a fresh clone of commit af72227 with an empty build
+  folder rebuilt both levels of the frozen design, and both sign-off runs
+  ended SIGNOFF PASS with the record check passing, the project's own checks
+  passed on the rebuilt layouts and each failed on its damaged input; the DEF
+  and netlist of each level equal the signed ones byte for byte (run
+  clean-build in `runs/clean-build.rst`, 3 h 16 min on seven cores). That run
+  was stopped at the ECO's first step.
 - The signature-match ECO has its patch, its bench (all runs pass on the
   patched copy at both levels), its layout and reroute stages and its
   sign-off configurations, but it is **not signed off**. Its latest routed
@@ -130,7 +133,7 @@ machine's `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at the top, bench and coverage at the partition, bench and coverage of the ECO's patched copy, the partition through global placement with its flow checks, both levels' constraint checks, and the floorplan and scan target checks |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; more than one working session on 15 cores at L = 4 |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; the frozen design's steps take about 3 h 20 min on seven cores at L = 4 |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, for the frozen design and the ECO, in `build/handoff/` |
 | `make eco-src`, `make eco-part`, `make final-part-eco`, `make signoff-part-eco`, `make final-top-eco`, `make signoff-top-eco` | the patched copy of the sources, the layout ECO of the signed partition, and the top reassembled over it, with their sign-off runs |
 | `make pictures`, `make pictures-eco` | layout pictures from the GDS files in `build/pictures/`: the assembled die and the partition, and the ECO's partition and reassembled top |
