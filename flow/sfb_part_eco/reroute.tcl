@@ -102,46 +102,7 @@ foreach inst [$block getInsts] {
 }
 puts "reroute: repair added $repaired cells and changed [dict size $changed_nets] nets"
 
-# crowded spots
-# The layout stage's violations can sit in one spot that the router does not clear: 144 of
-# them under the south edge of the SRAM of level 1, set 0, in one layout, of which 113 were
-# left after the neighbours' wires were taken up and routed again. The module's cells within
-# 3 um of a violation are moved out, under placement blockages that legalisation honours, and
-# their nets lose their wires.
-set spread [expr {round(3.0 * $dbu)}]
-set blockages {}
-set moved 0
-foreach entry [violations $build_dir/reports/eco_route_drc.rpt] {
-  lassign $entry sources x0 y0 x1 y1
-  set xmin [expr {round($x0 * $dbu) - $spread}]
-  set ymin [expr {round($y0 * $dbu) - $spread}]
-  set xmax [expr {round($x1 * $dbu) + $spread}]
-  set ymax [expr {round($y1 * $dbu) + $spread}]
-  lappend blockages [odb::dbBlockage_create $block $xmin $ymin $xmax $ymax]
-  foreach inst [$block getInsts] {
-    if {![new_cell [$inst getName]] || [$inst getPlacementStatus] eq "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] < $xmin || [$box xMin] > $xmax || [$box yMax] < $ymin || [$box yMin] > $ymax} {
-      continue
-    }
-    $inst setPlacementStatus PLACED
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-}
-puts "reroute: [llength $blockages] crowded spots, $moved of the module's cells moved out"
 detailed_placement
-# the blockages go before the check, which counts the frozen cells under them as off the rows
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
 check_placement
 dict for {name status} $held {
   [$block findInst $name] setPlacementStatus $status
@@ -170,55 +131,66 @@ global_connect
 # last router violations
 # The ECO stage's two passes can leave a few violations where the module's nets meet frozen
 # ones, and rerouting only the nets that the router named put 13 of them back in an earlier run.
-# Here every signal net with a pin within 2 um of a violation loses its wires as well, so that
-# the router may move the neighbours out of the way, and the partition is routed again with the
-# rest kept, together with the nets that repair changed. Clock nets nearby keep their wires
-# unless a violation names them: a frozen leaf net rerouted so clocked its registers 28 ps
-# later at SS.
-set reach [expr {round(2.0 * $dbu)}]
-set report $build_dir/reports/eco_route_drc.rpt
-set found [violations $report]
-puts "reroute: [llength $found] violations in $report"
-set nets {}
-foreach entry $found {
-  lassign $entry sources x0 y0 x1 y1
-  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-    dict set nets $name 1
-  }
-  set xmin [expr {round($x0 * $dbu) - $reach}]
-  set ymin [expr {round($y0 * $dbu) - $reach}]
-  set xmax [expr {round($x1 * $dbu) + $reach}]
-  set ymax [expr {round($y1 * $dbu) + $reach}]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] < $xmin || [$box xMin] > $xmax || [$box yMax] < $ymin || [$box yMin] > $ymax} {
-      continue
+# Here every signal net with a pin near a violation loses its wires as well, so that the router
+# may move the neighbours out of the way, and the partition is routed again with the rest kept,
+# together with the nets that repair changed. Clock nets nearby keep their wires unless a
+# violation names them: a frozen leaf net rerouted so clocked its registers 28 ps later at SS.
+# What a pass leaves is taken up again with a wider reach.
+proc take_up {found reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set nets {}
+  foreach entry $found {
+    lassign $entry sources x0 y0 x1 y1
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      dict set nets $name 1
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-        dict set nets [$net getName] 1
+    set xmin [expr {round($x0 * $dbu) - $reach}]
+    set ymin [expr {round($y0 * $dbu) - $reach}]
+    set xmax [expr {round($x1 * $dbu) + $reach}]
+    set ymax [expr {round($y1 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $xmin || [$box xMin] > $xmax || [$box yMax] < $ymin || [$box yMin] > $ymax} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set nets [$net getName] 1
+        }
       }
     }
   }
-}
-set taken 0
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "reroute: no net $name"
+  set taken 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: no net $name"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
   }
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
-  }
+  return $taken
 }
-puts "reroute: $taken nets lose their wires"
 
-set rerouted_report $build_dir/reports/eco_reroute_drc.rpt
-detailed_route -output_drc $rerouted_report -droute_end_iter 10 -verbose 1
-set left [llength [violations $rerouted_report]]
-puts "reroute: $left violations left"
+set report $build_dir/reports/eco_route_drc.rpt
+set found [violations $report]
+puts "reroute: [llength $found] violations in $report"
+foreach reach {2.0 4.0 6.0} {
+  puts "reroute: [take_up $found $reach] nets within $reach um lose their wires"
+  set report $build_dir/reports/eco_reroute_drc_$reach.rpt
+  detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+  set found [violations $report]
+  puts "reroute: [llength $found] violations left"
+  if {[llength $found] == 0} {
+    break
+  }
+}
+file copy -force $report $build_dir/reports/eco_reroute_drc.rpt
 check_antennas -report_file $build_dir/reports/eco_reroute_antennas.rpt
 # The database is kept before the check, so that a failed check does not cost the routing.
 write_db $build_dir/eco_rerouted_unchecked.odb
