@@ -629,6 +629,111 @@ frozen net is earlier than ``clknet_0_clk``, which the tap choice took. Repair
 on the extracted wires ended at -5.5 ps at SS (its estimate, with the
 repaired nets not yet routed), on the frozen hash path into
 ``u_hash.g_set[1].g_level[0].bin_index[3]``, which repair may not change,
-and at +7.6 ps of hold at FF. The reroute stage's detailed route was still
-in its first rounds when this record was written, so this layout has no
-final stage, views or sign-off run yet.
+and at +7.6 ps of hold at FF.
+
+The reroute stage then moved 216 of the module's cells out of the 14 crowded
+spots and routed again. It did not converge: the router's rounds read 29,042,
+6,109, 4,203, 3,047, 2,698 and 2,531 violations, and the run was stopped in
+its seventh round. The moved cells went up to 11.7 um, and their nets lost
+their wires; why the router then gained so little per round was not taken
+further, since the stage without the move (below) took the same layout down
+to one violation.
+
+Signature-match ECO: reroute without the move, strap move and spacing
+---------------------------------------------------------------------
+
+The reroute stage no longer moves the module's cells. It takes up the wires of
+every signal net with a pin within 2 um of a layout-stage violation, routes
+again, and widens the reach to 4 and then 6 um around what is left. On the
+same layout stage (flow files of commit 5c9f7fc up to the layout stage):
+
+.. code-block:: text
+
+   reroute: repair added 19 cells and changed 70 nets
+   reroute: 14 violations in build/sfb_part_eco/reports/eco_route_drc.rpt
+   reroute: 794 nets within 2.0 um lose their wires
+   [INFO DRT-0199]   Number of violations = 6493.   (round 0; then 1005, 580, 161, 61, 10, 5, 5, 1, 1, 1)
+   reroute: 554 nets within 4.0 um lose their wires
+   [INFO DRT-0199]   Number of violations = 4170.   (round 0; then 483, 245, 102, 47, 1, 1, 1, 1)
+   reroute: 1037 nets within 6.0 um lose their wires
+   [INFO DRT-0199]   Number of violations = 5941.   (round 0; then 639, 315, 38, 6, 5, 5, 1, 1, 1, 1)
+   reroute: 1 violations left
+
+The one violation left is an M3 spacing between the VDD strap and the module's
+net ``u_match._0117_`` at (82.89, 64.51), where the input pin A1 of
+``u_match._3849_`` (OAI21x1) lies under the strap. Taking up wider
+neighbourhoods cannot clear it, since the strap does not move.
+
+On the extracted wires of the rerouted layout (OpenSTA, SS) setup reads
+-64.1 ps (TNS -71.0 ps) and hold +7.5 ps at FF:
+
+.. code-block:: text
+
+   u_match.match_read_data[11]_reg/D              1033.7 1097.8  -64.1 (VIOLATED)
+   u_hash.g_set[1].g_level[0].bin_index[3]_reg/D  1032.0 1039.0   -7.0 (VIOLATED)
+   u_hash.g_set[0].g_level[3].bin_index[1]_reg/D  1023.4 1020.3    3.1 (MET)
+
+The worst path runs from ``u_match.access_addr[1]`` through the module's read
+mux, where ``u_match._3435_`` (NOR2x1) drives 27.1 fF at 347 ps of slew and
+the repair buffer ``eco_match_route_repair_7`` (BUFx2) 31.8 fF. Repair had
+met this path on estimated wires before the reroute, so the module needs a
+repair round on the rerouted wires.
+
+The final stage on this layout (same flow, one router violation left) reads:
+
+.. code-block:: text
+
+   clock slow: registers 206.0 to 284.6 ps, mean 251.3, SRAMs 207.3 to 225.2 ps, register clock slew up to 75.8 ps
+   clock slow: the 643 registers of u_match 206.0 to 259.4 ps
+   slack slow setup: worst -64.1 ps, total -71.0 ps, 2 endpoints failing
+   slack fast hold: worst 7.5 ps, total 0.0 ps, 0 endpoints failing
+   u_match._3444_/A                      320.00  416.22  -96.22 (VIOLATED)
+   u_match.signature[138]_reg/SI         320.00  381.40  -61.40 (VIOLATED)
+
+Fourteen pins of the module are over the 320 ps slew limit at SS. Most of them
+were over it by about as much before the repair round (for example
+``u_match.signature[138]_reg/SI`` at 382.1 ps and 381.4 ps), so repair left
+their nets alone. The repair round opens a net only where every pin is on the
+module's cells; whether these nets carry a frozen pin, such as the scan input
+of a frozen flop after a module flop in the chain, was not checked.
+
+The frozen hash path from ``u_hash.signature[30]`` into
+``u_hash.g_set[1].g_level[0].bin_index[3]`` has +20.9 ps in the signed layout
+and -5.5 ps on the layout stage's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Signed partition
+     - Layout stage
+   * - launch clock at the register
+     - 268.1 ps
+     - 283.2 ps
+   * - capture clock at the register
+     - 1,056.7 ps
+     - 1,061.0 ps
+   * - data, register to D
+     - 739.1 ps
+     - 754.8 ps
+   * - load of ``clkbuf_4_13__f_clk_regs``
+     - 23.5 fF
+     - 28.6 fF
+   * - loads of ``place3442``, ``place3441``, ``_31068_``, ``_31132_``
+     - 44.3, 27.4, 9.1, 6.4 fF
+     - 45.9, 28.4, 9.8, 7.7 fF
+
+No pin was added to these nets, so the added load is the coupling to the
+module's wires beside them, which the extraction counts to ground. Repair may
+not resize frozen cells (the ECO's goal of no resized cell).
+
+A stage after the reroute (commit 7ffcadc) tried both fixes on the rerouted
+database. It moved ``u_match._3849_`` past the strap and legalised it with
+every other cell locked, but legalisation put it back on its own site
+(82.836, 64.53), so the strap violation stayed. It gave the 93 signal nets of
+the setup paths within 10 ps of failing at SS a rule that keeps the
+neighbouring track on each side empty and routed them again: the router read
+7,730 violations in its first round and 7,937 in its second, and the run was
+stopped. The stage was taken out of the flow again. A placement blockage over
+the strap spot during legalisation, and spacing for a few nets only, the
+frozen ones of the failing paths, are what the next run has to try.

@@ -174,12 +174,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 2,825 module cells
    * - closure (read data register)
      - sfb_part_eco
-     - layout stage; reroute stage not finished
-     - +29.2 (placement), -90.3 (routed, before repair)
-     - 0 (placement)
-     - +14.4 (placement), +7.6 (routed)
+     - final stage; no sign-off run
+     - +29.2 (placement), -90.3 (routed, before repair), -64.1 (final)
+     - -71.0 (final)
+     - +14.4 (placement), +7.6 (routed), +7.5 (final)
      - 0
-     - 14 (router, layout stage)
+     - 14 (router, layout stage), 1 (router, reroute stage)
      - 3,022 module cells
    * - clean-build
      - sfb_part, sfb_top

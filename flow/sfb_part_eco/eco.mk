@@ -79,16 +79,8 @@ $(ECO)/eco_rerouted.odb: $(ECO)/eco_rerouted.stamp
 	$(call run,$(ECO)/logs/extract.log,$(ECO_OPENROAD) flow/sfb_part_eco/extract.tcl)
 	$(call run,$(ECO)/logs/reroute.log,$(ECO_OPENROAD) flow/sfb_part_eco/reroute.tcl)
 
-# spacing for the nets of the slowest paths, on the routed wires' parasitics
-$(ECO)/eco_spaced.stamp: $(ECO)/eco_rerouted.odb FORCE
-	$(call stamp,$(ECO)/eco_rerouted.odb $(FLOW_LIB) $(PART_SDC) $(ECO_SETUP) flow/sfb_part_eco/space.tcl)
-
-$(ECO)/eco_spaced.odb: $(ECO)/eco_spaced.stamp
-	$(call run,$(ECO)/logs/space_parasitics.log,env STEP=parasitics $(ECO_OPENROAD) flow/sfb_part_eco/space.tcl)
-	$(call run,$(ECO)/logs/space.log,env STEP=space $(ECO_OPENROAD) flow/sfb_part_eco/space.tcl)
-
-$(ECO)/final.stamp: $(ECO)/eco_spaced.odb FORCE
-	$(call stamp,$(ECO)/eco_spaced.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
+$(ECO)/final.stamp: $(ECO)/eco_rerouted.odb FORCE
+	$(call stamp,$(ECO)/eco_rerouted.odb $(FLOW_LIB) flow/lib/clock.tcl flow/lib/signoff_report.tcl $(PART_SDC) \
 	  $(ECO_SETUP) flow/sfb_part_eco/final.tcl)
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.stamp

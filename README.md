@@ -38,28 +38,31 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and t
   clean-build in `runs/clean-build.rst`, 3 h 16 min on seven cores). That run
   was stopped at the ECO's first step.
 - The signature-match ECO has its patch, its bench (all runs pass on the
-  patched copy at both levels), its layout and reroute stages and its
-  sign-off configurations, but it is **not signed off**. Its latest routed
-  partition (each entry's compare registered, a clock subtree of its own,
-  incremental routing; flow files of commit 98bf547) routed clean, and its
-  sign-off run ended SIGNOFF FAIL with 26 checks passed, among them routing,
-  DRC, LVS, the frozen table, equivalence, the bench, coverage, mutants, IR
-  and the ECO's goals. Slack (setup -57.4 ps at SS; hold +10.2 ps at FF
-  passes), clocks (clock slew 105.3 ps at TT against 60 ps, from the gate
-  copies) and electrical (33 pins over the slew limit at SS) fail, and no
-  record row was written. The setup and slew misses lie on frozen nets that
-  carry the module's taps (see `runs/closure.rst`). The present flow (commit
-  5c9f7fc) feeds the module from twins of the access and signature registers,
-  gives it a read data register ORed after the register block's at the
-  `cfg_rdata` port buffers, splits the gates' register groups by count and by
-  spread ahead of routing, and moves the module's cells out of the router's
-  crowded spots in the reroute stage. Its layout run was in the reroute
-  stage's detailed route when these figures were recorded (placement
-  estimates: setup +29.2 ps, hold +14.4 ps; repair on the extracted wires:
-  -5.5 ps at SS on a frozen hash path, an estimate), so it has no sign-off run
-  yet (`runs/closure.rst`). The top has not been reassembled over the ECO
-  partition, `make handoff` has not been run at L = 4, and release 1.0 has
-  not been made.
+  patched copy at both levels), its layout and reroute stages and its sign-off
+  configurations, but it is **not signed off**. Its latest routed partition
+  (each entry's compare registered, a clock subtree of its own, incremental
+  routing; flow files of commit 98bf547) routed clean, and its sign-off run
+  ended SIGNOFF FAIL with 26 checks passed, among them routing, DRC, LVS, the
+  frozen table, equivalence, the bench, coverage, mutants, IR and the ECO's
+  goals. Slack (setup -57.4 ps at SS; hold +10.2 ps at FF passes), clocks
+  (clock slew 105.3 ps at TT against 60 ps, from the gate copies) and
+  electrical (33 pins over the slew limit at SS) fail, and no record row was
+  written. The setup and slew misses lie on frozen nets that carry the
+  module's taps (see `runs/closure.rst`). The present flow (reroute stage of
+  commit 7ffcadc) feeds the module from twins of the access and signature
+  registers, gives it a read data register ORed after the register block's at
+  the `cfg_rdata` port buffers, splits the gates' register groups by count and
+  by spread ahead of routing, and routes the layout stage's last violations again
+  with their neighbours, within 2, 4 and 6 um. Its run (`runs/closure.rst`)
+  took the router from 14 violations to 1, an M3 spacing to a VDD strap at a
+  module cell's pin. On the extracted wires of the rerouted layout, a path of
+  the module into its read data register misses by 64.1 ps at SS (a NOR2x1
+  driving 27.1 fF at 347 ps of slew), which repair had met on estimated wires,
+  and a frozen hash path that the module's wires couple to by 7.0 ps. A stage
+  that moved the strap's cell and spaced the slowest paths' nets did not
+  converge and was taken out again. This layout has no sign-off run. The top
+  has not been reassembled over the ECO partition, `make handoff` has not been
+  run at L = 4, and release 1.0 has not been made.
 
 What is open stands in `signoff/pending` with its figure and cause.
 
@@ -115,7 +118,8 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.8% | function checks of the partition and the top, 4e7f2a4 |
 | mutants of the new logic | killed | 30 of 30 and 20 of 20 in control caught at the partition; at the top, 3 drawn in `sfb_match` and 3 caught at commit 42a8b22 | partition sign-off run, 98bf547; mutant run, 42a8b22 |
 | layout ECO | outline, pins, placement and port budgets kept | 2,858 module cells, 537 flops, placed with every frozen cell locked at a target density of 0.5; 122 frozen nets rerouted, the rest kept; setup +23.2 ps, hold +14.4 ps after placement (estimated) | closure, 98bf547 |
-| layout ECO, present flow | outline, pins, placement and port budgets kept | 3,022 module cells, 643 flops, 148 gate copies; 123 frozen nets rerouted, the rest kept; setup +29.2 ps, hold +14.4 ps after placement (estimated); module registers clocked 201.2 to 245.1 ps at SS, register clock slew up to 42.0 ps (estimated); 14 router violations after the layout stage; reroute stage not finished | closure, 5c9f7fc |
+| layout ECO, present flow | outline, pins, placement and port budgets kept | 3,022 module cells, 643 flops, 148 gate copies; 123 frozen nets rerouted, the rest kept; setup +29.2 ps, hold +14.4 ps after placement (estimated); 14 router violations after the layout stage, 1 after the reroute stage (M3 spacing to a VDD strap) | closure, 7ffcadc |
+| timing of the routed ECO, present flow | setup at SS, hold at FF; slew 0.32 ns | final stage (OpenSTA, extracted): setup -64.1 ps at SS, 2 endpoints failing (module read data register, frozen hash path at -7.0 ps), hold +7.5 ps at FF; 14 module pins over the slew limit at SS (worst 416.2 ps); module registers clocked 206.0 to 259.4 ps at SS, register clock slew up to 75.8 ps | closure, 7ffcadc |
 | routing of the ECO | no violation | 0 router violations after the reroute stage; routing, DRC and LVS clean at sign-off | closure, 98bf547 |
 | clock of the module's registers | slew at most 60 ps at TT; latency as the frozen registers' | 203.1 to 276.2 ps at SS, all registers 203.1 to 285.0 ps with a mean of 252.8 ps; clock slew 105.3 ps at TT (62 pins over) | closure, 98bf547 |
 | timing of the routed ECO | setup at SS, hold at FF | setup -57.4 ps (SS), hold +10.2 ps (FF); 33 pins over the slew limit at SS (worst 559.7 ps), on frozen nets with module taps | closure, 98bf547 |
