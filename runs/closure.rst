@@ -457,11 +457,10 @@ registers spreads over 20 um (94 more copies on this layout). The setup and
 slew misses are on frozen nets that carry module taps, which the next
 layout's twins take away.
 
-The layout of that run, drawn from its GDS with the picture script of
-``make pictures-eco`` (whose second picture, the reassembled top, does not
-exist yet), is
-``runs/sfb_part_eco_final.png``: the module's cells fill the east half of the
-logic area more densely than the frozen cells around them.
+The layout of that run was drawn from its GDS with the picture script of
+``make pictures-eco``: the module's cells filled the east half of the logic
+area more densely than the frozen cells around them. That picture has since
+been replaced by the read data register layout's (below).
 
 Signature-match ECO: twins of the access and signature registers
 ----------------------------------------------------------------
@@ -737,3 +736,7 @@ neighbouring track on each side empty and routed them again: the router read
 stopped. The stage was taken out of the flow again. A placement blockage over
 the strap spot during legalisation, and spacing for a few nets only, the
 frozen ones of the failing paths, are what the next run has to try.
+
+The final stage's layout, drawn from its GDS with the picture script of
+``make pictures-eco`` (the reassembled top's picture does not exist yet), is
+``runs/sfb_part_eco_final.png``.

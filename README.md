@@ -13,7 +13,7 @@ the frozen sources and a layout ECO of the signed partition.
 
 ![sfb_top routed, drawn from its GDS with the partitions' layouts in place](runs/sfb_top_die.png)
 
-The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and the latest routed ECO partition (not signed off) in `runs/sfb_part_eco_final.png`.
+The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`, and the latest routed ECO partition (not signed off; reroute stage of commit 7ffcadc, one router violation left) in `runs/sfb_part_eco_final.png`.
 
 ## Status
 
