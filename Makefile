@@ -14,6 +14,7 @@ PART_VIEW_FILES := $(PART)/views/sfb_part.lef $(PART)/views/sfb_part.v $(PART)/v
   $(PART)/views/sfb_part_slow.lib $(PART)/views/sfb_part_typical.lib $(PART)/views/sfb_part_fast.lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_POWER_VIEW := build/views/fakeregfile_128x64.lib
+SIGNOFF_JOBS ?= 8
 
 .PHONY: synth-part floorplan-part global-place-part place-part cts-part global-route-part route-part \
   final-part views-part signoff-part ci-place test-ci-checks early-part ci FORCE
@@ -130,7 +131,7 @@ $(PART)/views/sfb_part.lef $(PART)/views/sfb_part.v $(PART)/views/sfb_part.sdc &
 	$(call run,$(PART)/logs/abstract.log,env BLOCK=sfb_part $(OPENROAD) flow/lib/abstract_view.tcl)
 
 signoff-part: final-part views-part $(SRAM_POWER_VIEW)
-	signoff run signoff/sfb_part.toml -j 8
+	signoff run signoff/sfb_part.toml -j $(SIGNOFF_JOBS)
 
 ci-place: $(PART)/global_place.odb
 	$(call run,$(PART)/logs/ci_place.log,env BLOCK=sfb_part STAGE=global_place $(OPENROAD) flow/ci_checks.tcl)
@@ -192,15 +193,35 @@ release:
 # Both levels from their sources, sign-off of each, the project's own checks on the signed
 # layouts, the same for the ECO, the hand-off views and the release bars. Each step is a make of
 # its own, so that the top is built on the partition's views once these exist. A failed step
-# does not stop the later ones.
-SIGNOFF_STEPS := signoff-part signoff-top check-floorplan check-scan check-x check-slvt check-insertion \
-  check-flat test-checks signoff-part-eco signoff-top-eco check-scan-part-eco check-scan-eco check-slvt-eco \
-  check-insertion-eco check-flat-eco handoff release
+# does not stop the later ones. The frozen partition comes first, since both lanes start from
+# it. Then the frozen design's steps run beside the ECO partition's layout stages, which take
+# most of the time: the ECO's ECO_THREADS at the partition, the frozen lane's sign-off runs with
+# SIGNOFF_LANE_JOBS jobs and its top stages at their own four threads. The ECO's sign-off at the
+# top, its checks, the hand-off and the release follow once both lanes have ended.
+SIGNOFF_FIRST_STEPS := final-part views-part $(SRAM_POWER_VIEW)
+SIGNOFF_FROZEN_STEPS := signoff-part signoff-top check-floorplan check-scan check-x check-slvt check-insertion \
+  check-flat test-checks
+SIGNOFF_ECO_STEPS := final-part-eco views-part-eco signoff-part-eco
+SIGNOFF_LATE_STEPS := signoff-top-eco check-scan-part-eco check-scan-eco check-slvt-eco check-insertion-eco \
+  check-flat-eco handoff release
+SIGNOFF_LANE_JOBS ?= 7
+SIGNOFF_FAILED := build/signoff_failed.txt
+
+# $(call signoff_steps,steps,make arguments): each step as a make of its own, a failed one listed
+define signoff_steps
+for step in $(1); do \
+  echo "signoff: $$step started $$(date -u +%H:%M:%S)"; \
+  $(MAKE) --no-print-directory $(2) $$step || echo $$step >> $(SIGNOFF_FAILED); \
+done
+endef
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step ran, see each step's verdict above"
+	@mkdir -p build; : > $(SIGNOFF_FAILED); \
+	$(call signoff_steps,$(SIGNOFF_FIRST_STEPS)); \
+	{ $(call signoff_steps,$(SIGNOFF_ECO_STEPS)); } 2>&1 | sed -u 's/^/[eco] /' & \
+	{ $(call signoff_steps,$(SIGNOFF_FROZEN_STEPS),SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS)); } 2>&1 | sed -u 's/^/[frozen] /'; \
+	wait; \
+	$(call signoff_steps,$(SIGNOFF_LATE_STEPS)); \
+	failed=$$(tr '\n' ' ' < $(SIGNOFF_FAILED)); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: every step ran $$(date -u +%H:%M:%S), see each step's verdict above"

@@ -138,7 +138,7 @@ $(TOP)/views/sfb_top.lef $(TOP)/views/sfb_top.v $(TOP)/views/sfb_top.sdc &: $(TO
 	$(call run,$(TOP)/logs/abstract.log,env BLOCK=sfb_top $(TOP_OPENROAD) flow/lib/abstract_view.tcl)
 
 signoff-top: final-top $(SRAM_POWER_VIEW)
-	signoff run signoff/sfb_top.toml -j 8
+	signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS)
 
 # The committed copy of the bump feed points, which sign-off reads
 power-sources-top: $(TOP)/floorplan.odb
