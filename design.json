@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=same_word",
-      "+test=standing,bucket_deep,penalty_edge,swap_forward,clear_residue",
+      "+test=deep_standing,standing,bucket_deep,penalty_edge,swap_forward,clear_residue",
       "+test=reset_sweep",
       "+test=limits",
       "+test=config",

@@ -19,7 +19,7 @@
      return 0;
    endfunction
  
-@@ -2629,6 +2630,951 @@
+@@ -2707,6 +2708,951 @@
                       predictor.front().stats[3][STAT_SWAP]));
    endtask
  
@@ -971,7 +971,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2650,6 +3596,8 @@
+@@ -2729,6 +3675,8 @@
        "reset_traffic": run_reset_traffic();
        "rehash": run_rehash();
        "rehash_stall": run_rehash_stall();

@@ -1262,6 +1262,84 @@ module sfb_tb;
                      checks));
   endtask
 
+  // Queues deeper than 128 and 256 packets, across a swap. Each group holds 16
+  // flows of 300 packets, so that bins of both halves of a word count past bits
+  // 7 and 8. THRESHOLD lies above 128: bins raise p only once their count has
+  // passed it. The standby set, which has counted every packet since reset, then
+  // becomes active, so the verdicts after the swap come from the bins that took
+  // those counts without being read for a verdict. The flows are then drained.
+  task automatic run_deep_standing();
+    localparam int FLOWS = 16;
+    localparam int DEPTH = 300;
+    logic [63:0] flows[GROUPS][FLOWS];
+    logic [31:0] value;
+    int deepest = 0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int f = 0; f < FLOWS; f++)
+        flows[g][f] = {$urandom, $urandom};
+    part_write_all(REG_THRESHOLD, 200);
+    part_write_all(REG_FREEZE_TICKS, 0);
+    part_write_all(REG_P_INCREMENT, 16'h0400);
+    settle();
+    for (int i = 0; i < DEPTH; i++)
+      for (int f = 0; f < FLOWS; f++) begin
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++)
+          stimulus[g] = enqueue(flows[g][f], (f + g) % 2);
+        drive(stimulus);
+      end
+    idle(20);
+    for (int g = 0; g < GROUPS; g++) begin
+      sfb_partition part = predictor.front().parts[g];
+      for (int f = 0; f < FLOWS; f++)
+        for (int l = 0; l < LEVELS; l++) begin
+          bin_t bin = part.occupancy(!part.active, l, flows[g][f]);
+          if (bin.q > deepest)
+            deepest = bin.q;
+        end
+    end
+    if (deepest < 257)
+      fail($sformatf("the deepest standby bin counts %0d packets, fewer than planned", deepest));
+
+    // one swap: the standby set becomes active
+    for (int g = 0; g < GROUPS; g++)
+      watch_flow[g] = flows[g][0];
+    reg_write(16'h008, 700);
+    reg_write(16'h004, 1);
+    wait_swaps(1);
+    reg_write(16'h004, 0);
+    settle();
+
+    // verdicts from the new active set, then the drain
+    for (int i = 0; i < 4; i++)
+      for (int f = 0; f < FLOWS; f++) begin
+        stimulus_t stimulus[GROUPS];
+        for (int g = 0; g < GROUPS; g++)
+          stimulus[g] = enqueue(flows[g][f], (f + g) % 2);
+        drive(stimulus);
+      end
+    idle(20);
+    forever begin
+      stimulus_t stimulus[GROUPS];
+      int left = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        left += backlog[g].size();
+        dequeue_oldest(g, stimulus[g]);
+      end
+      if (left == 0)
+        break;
+      drive(stimulus);
+    end
+    idle(20);
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_read(stat_address(g, STAT_UNDERFLOW), value);
+      if (value != 0)
+        fail($sformatf("group %0d counted %0d underflows", g, value));
+    end
+    finish($sformatf("%0d flows a group, %0d packets each, deepest standby bin %0d, across %0d swap",
+                     FLOWS, DEPTH, deepest, predictor.front().stats[0][STAT_SWAP]));
+  endtask
+
   // a reset in each cycle of a transfer
   task automatic readback(logic [15:0] target);
     void'(ahb_push(0, 16'h000, 0));
@@ -2643,6 +2721,7 @@ module sfb_tb;
       "workload": run_workload();
       "same_word": run_same_word();
       "standing": run_standing();
+      "deep_standing": run_deep_standing();
       "reset_sweep": run_reset_sweep();
       "limits": run_limits();
       "config": run_config();
