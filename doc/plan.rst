@@ -483,5 +483,18 @@ One mutant of the signature match survives the top's bench: its read data
 register loading on writes as well as reads (``!access_write`` stuck at 1 in
 the read strobe). The top takes a partition's read data only at the capture
 step of its own access, and after a read the register holds that read's value
-again, so by reasoning no port of the top shows it. Whether the partition's
-bench kills it was not run.
+again, so by reasoning no port of the top shows it. At the partition, where
+the bench sees the partition's read data after each write, the same change is
+caught by the match test.
+
+One mutant of the partition's control survives the design's own bench: a
+swap request that waits is dropped after one cycle (``swap_pending & !swap``
+stuck at 0). A request waits only while its partition is not ready, and the
+top's rehash timer counts only while ``vd_ready`` is high, so by reasoning no
+port of the top shows it. The partition bench's rehash tests, which drive the
+request pin during the clear after reset, catch it.
+
+No test had queued more than 128 packets of one flow, so bit 7 of the bin
+count stuck at 0 in one level's bin words went unseen. The ``deep_standing``
+test holds 300 packets of each of 16 flows a group across a swap, and catches
+it.

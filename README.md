@@ -108,7 +108,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | insertion delay | at most 595 ps to any flop or SRAM clock pin | 134.4 to 421.1 ps at SS over 19,494 clock pins | route-clean (`make check-insertion`), bbde476 |
 | static IR drop | 2.5% per rail at the top | 2.05% (VSS), 1.39% (VDD), estimates | route-clean, bbde476 |
 | power | | 154.0 mW at the workload, an estimate | route-clean, bbde476 |
-| coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 28 of 30 (93.3%), 20 of 20 in control | route-clean, bbde476 |
+| coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 29 of 30 (96.7%; one more proved equivalent), 20 of 20 in control; the survivor is the hash relabelling listed under known weaknesses in the plan (before the `deep_standing` test: 28 of 30 in route-clean, bbde476) | bench run deep-standing (`--only design,bench,mutants,coverage`), 939e650 |
 | scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070; all 20 shift through (`make check-scan`) | route-clean, bbde476 |
 | SLVT share | at most 35% | 0 of 16,555 cells (0.0%) | route-clean (`make check-slvt`), bbde476 |
 
@@ -118,7 +118,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 |---|---|---|---|
 | bench on the patched copy | every run passes | 15 of 15 at the partition, 16 of 16 at the top | eco-clocks sign-off runs, 0fa639a |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 98.8% and 98.8% | eco-clocks sign-off runs, 0fa639a |
-| mutants of the new logic | killed | partition: 100% of the drawn mutants and 95% in control caught by the design's own bench, the survivor in control (mutant 99 of the patched copy's numbering) being in the frozen control logic (`sfb_part_control` swap request, `swap_pending & !swap` stuck at 0; the frozen partition's run lists mutant 98 by that bench alone, and whether the two are the same mutant was not compared), a listed miss; top: 29 of 30 and 19 of 20 in control, survivors 29 (frozen hash, as on the frozen top) and 103 (`sfb_match` read strobe with `!access_write` stuck at 1), a listed miss: by reasoning it is not visible at the top's ports, since the top takes a partition's read data only at the end of a read, and no test kills it | eco-clocks sign-off runs, 0fa639a |
+| mutants of the new logic | killed | partition: 100% of the drawn mutants and 95% in control caught by the design's own bench, the survivor in control (mutant 99 of the patched copy's numbering) being in the frozen control logic (`sfb_part_control` swap request, `swap_pending & !swap` stuck at 0; the same change as the frozen partition's mutant 98; the partition bench's rehash tests catch both, and by reasoning no port of the top shows it, since the top requests swaps only while `vd_ready` is high), a listed miss; top: 29 of 30 and 19 of 20 in control, survivors 29 (frozen hash, as on the frozen top) and 103 (`sfb_match` read strobe with `!access_write` stuck at 1), a listed miss: by reasoning it is not visible at the top's ports, since the top takes a partition's read data only at the end of a read; the same change is caught at the partition by the match test (bench run deep-standing, 939e650) | eco-clocks sign-off runs, 0fa639a |
 | layout ECO | outline, pins, placement and port budgets kept | 2,858 module cells, 537 flops, placed with every frozen cell locked at a target density of 0.5; 122 frozen nets rerouted, the rest kept; setup +23.2 ps, hold +14.4 ps after placement (estimated) | closure, 98bf547 |
 | layout ECO, present flow | outline, pins, placement and port budgets kept | 3,022 module cells, 643 flops, 148 gate copies; 123 frozen nets rerouted, the rest kept; setup +29.2 ps, hold +14.4 ps after placement (estimated); 14 router violations after the layout stage, 1 after the reroute stage (M3 spacing to a VDD strap) | closure, 7ffcadc (rebuilt with the same figures at 03fa5ab) |
 | fix-up stage | no cell added; frozen cells keep footprint and site | 24 cells take another master (15 module cells, 9 frozen RVT gates to LVT), 1 module cell moved off a strap, 41 nets routed again, router clean after one pass | eco-fixup, 03fa5ab |
