@@ -186,7 +186,7 @@ handoff: $(subst sfb_part:,,$(subst sfb_top:,,$(subst sfb_part_eco:,,$(subst sfb
 	@for folder in $(HANDOFF)/*; do echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; done
 
 # release bars at each level of the ECO, the design that is released
-release:
+release: eco-src synth-part-eco final-part-eco views-part-eco final-top-eco $(SRAM_POWER_VIEW)
 	signoff run signoff/sfb_part_eco.toml --release -j 8
 	signoff run signoff/sfb_top_eco.toml --release -j 8
 

@@ -137,5 +137,7 @@ check-scan-part-eco: $(ECO)/final.odb
 	  --chains $(ECO)/scan_chains.txt --model sim/fakeregfile_128x64.sv --work $(ECO)/scan_shift)
 	@grep "^chain\|^scan_shift: [0-9]" $(ECO)/logs/scan_shift.log
 
-signoff-part-eco: eco-src final-part-eco views-part-eco $(SRAM_POWER_VIEW)
+# files.synth of the sign-off configuration is the patched partition's own synthesis, which no
+# layout stage reads, so it is named here
+signoff-part-eco: eco-src synth-part-eco final-part-eco views-part-eco $(SRAM_POWER_VIEW)
 	signoff run signoff/sfb_part_eco.toml -j $(ECO_SIGNOFF_JOBS)
