@@ -392,9 +392,14 @@ Views
 ``build/handoff``. The frozen design goes to ``build/handoff/sfb_part`` and
 ``build/handoff/sfb_top``, and the signature-match ECO to
 ``build/handoff/sfb_part_eco`` and ``build/handoff/sfb_top_eco``. The target
-needs all four levels built. At L = 4 it has been run in a working build
-folder over the ECO's clock stage (flow files of commit 0fa639a), not from a
-clean checkout; each of the four folders holds the nine views below.
+needs all four levels built. At L = 4 it has been run from a clean checkout,
+as a step of ``make signoff`` in a fresh clone with an empty build folder
+(run release-build in the clean-build record; the hand-off step ran at commit
+ee496dc, the layouts it copies were built at commit c4cf57f, which differs from
+commit 0fa639a only in records and in how make orders the sign-off steps). Its netlists, LEF, SDC and Liberty views
+equal those of the signed working build byte for byte, and its GDS and SPEF
+files differ only in time stamps and date lines. Each of the four folders
+holds the nine views below.
 
 .. list-table::
    :header-rows: 1

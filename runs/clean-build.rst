@@ -1,5 +1,8 @@
-Clean build
-===========
+Clean builds
+============
+
+Run clean-build: the frozen steps
+---------------------------------
 
 ``make signoff`` was run in a fresh clone of commit af72227 with an empty
 build folder, on seven cores (the partition's stages at eight threads, the
@@ -60,3 +63,158 @@ writers put in them; their content was not compared.
 
 Not run in this build: the ECO's steps, ``make handoff`` and ``make release``,
 which wait for a signed ECO partition.
+
+
+Run release-build: both levels, the ECO, the hand-off and the release
+---------------------------------------------------------------------
+
+``make signoff`` was run in a fresh clone of commit c4cf57f, with an empty
+build folder and an empty home folder (``env -i`` with only ``PATH`` and
+``FLOW_HOME``), on the machine's 15 cores. That commit's ``make signoff``
+builds the frozen partition first and then runs two lanes side by side: the
+frozen lane (sign-off of both frozen levels with seven jobs, the top's stages
+at four threads, the project's checks and their damaged inputs) and the ECO
+lane (the ECO partition's stages at eight threads, then its sign-off run).
+The ECO's top, its checks, the hand-off and the release follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+   * - frozen partition to GDS and views
+     - 13:16
+     - 13:47
+   * - frozen lane: sign-off of both levels, checks, damaged inputs
+     - 13:47
+     - 15:25
+   * - ECO lane: patched copy, layout, reroute, fix-up, clock and final
+       stages, views
+     - 13:47
+     - 16:34
+   * - ECO lane: the ECO partition's sign-off run
+     - 16:36
+     - 16:47
+   * - the top over the ECO partition and its sign-off run
+     - 16:48
+     - 17:09
+   * - the ECO's checks, then ``make handoff``
+     - 17:09
+     - 17:34
+   * - ``make release``
+     - 17:34
+     - 18:09
+
+Every layout equals the signed one byte for byte: the frozen partition's
+``final.def``, ``final.v`` and Liberty views; the ECO's ``eco.odb``,
+``eco_rerouted.odb``, ``eco_fixed.odb``, ``eco_clocked.odb``, ``final.def``
+and ``final.v``; and in the four hand-off folders every netlist, LEF, SDC
+and Liberty view. The SPEF files differ only in their date lines. The GDS
+files differ in the writers' time stamps; read back with KLayout, the
+cells, shapes and placements of each of the four hash the same as those of
+the signed GDS.
+
+The frozen lane:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+         (record 16 of 16; setup +20.9 ps at SS, hold +11.2 ps at FF)
+   SIGNOFF PASS sfb_top: 30 passed; not applicable: lock, frozen, antenna, faults
+         (record 17 of 17)
+   floorplan: sfb_part meets its targets at place
+   floorplan: sfb_top meets its targets at place
+   scan_shift: 4 chains of sfb_part shift 1070 bits each
+   scan_shift: 20 chains of sfb_top shift 1070 bits each
+   x_after_reset: no control output unknown in 464 samples
+   slvt: 0 of 31328 cells (0.0%), 0.0% of their area, in build/sfb_part/final.odb
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
+   insertion: 19494 clock pins from 134.4 to 421.1 ps
+   flat: sfb_top func slow: setup wns 17.5 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top func fast: setup wns 266.1 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+   flat: sfb_top shift slow: setup wns 344.8 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top shift fast: setup wns 558.9 ps tns 0.0 ps, hold wns 11.2 ps tns 0.0 ps
+
+and each of the seven damaged inputs of ``make test-checks`` failed as
+expected. The frozen partition's sign-off run lists mutant 98
+(``sfb_part_control.sv:112``, ``swap_pending & !swap`` stuck at 0) as caught
+by ``sfb_part_tb.test=rehash_clear``.
+
+The ECO partition's sign-off run ended SIGNOFF FAIL, 25 passed, with size,
+equiv and gatesim in error and the record check failing on one figure
+(``synth_cells``), all for one cause: ``build/sfb_part_eco/synth.v``, the
+patched partition's synthesis that the configuration reads as
+``files.synth``, was no prerequisite of ``signoff-part-eco``. No layout stage
+reads it, so from an empty build folder nothing had built it; in the working
+build folder it had stood since the ECO's first runs. Its other checks
+passed with the signed figures (setup +12.1 ps at SS, hold +8.8 ps at FF,
+clocks 10 of 10, frozen 7 of 7, goals 5 of 5, DRC, LVS, routing, IR, power).
+The top's sign-off run then ended SIGNOFF FAIL on levels alone (the
+partition's report said FAIL), 30 passed, record 17 of 17 (setup +18.0 ps,
+hold +16.0 ps). Commit ee496dc names the synthesis as a prerequisite of
+``signoff-part-eco`` and of ``release``; it was pulled into the same clone at
+17:09, between the top's sign-off run and the ECO's checks, and every later
+step ran from it. It also carries the bench's ``deep_standing`` test, so the
+release runs below ran that test too.
+
+The ECO's checks and the hand-off:
+
+.. code-block:: text
+
+   scan_shift: 4 chains of sfb_part shift 1231 bits each
+   scan_shift: 20 chains of sfb_top shift 1231 bits each
+   slvt: 0 of 34847 cells (0.0%), 0.0% of their area, in build/sfb_part_eco/final.odb
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top_eco/final.odb
+   insertion: 22066 clock pins from 134.4 to 424.6 ps
+   flat: sfb_top func slow: setup wns 12.1 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top func fast: setup wns 264.1 ps tns 0.0 ps, hold wns 8.8 ps tns 0.0 ps
+   flat: sfb_top shift slow: setup wns 344.8 ps tns 0.0 ps, hold wns 37.4 ps tns 0.0 ps
+   flat: sfb_top shift fast: setup wns 558.9 ps tns 0.0 ps, hold wns 8.8 ps tns 0.0 ps
+   build/handoff/sfb_part: final.gds final.spef final.v sfb_part.lef sfb_part.sdc sfb_part.v sfb_part_fast.lib sfb_part_slow.lib sfb_part_typical.lib
+   build/handoff/sfb_part_eco: (the same nine views)
+   build/handoff/sfb_top: final.gds final.spef final.v sfb_top.lef sfb_top.sdc sfb_top.v sfb_top_fast.lib sfb_top_slow.lib sfb_top_typical.lib
+   build/handoff/sfb_top_eco: (the same nine views)
+
+``make release`` (commit ee496dc) built the patched partition's synthesis
+first, then ran ``signoff run --release -j 8`` at each level:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+         note: survivor 99 (control): sfb_part_control.sv:112: 'swap_pending & !swap' stuck at 0
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sfb_part_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   PASS  mutants      2 of 2 items passed
+         note: survivor 29 (all): sfb_hash.sv:42: '^(signature & key[i +: 64])' inverted
+         note: survivor 103 (control): sfb_match.sv:57: '!access_write' stuck at 1, read_strobe
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sfb_top_eco: 31 passed; not applicable: lock, antenna, faults
+
+The clone lay in ``/var/cache``, outside the project's folder, so no run in it
+found the locked limits to compare (lock not applicable); the runs in the
+working tree compare them and passed the lock check (eco-clocks release runs).
+The top's figures are those of the signed runs: setup +18.0 ps at SS, hold
++16.0 ps at FF, power 162.92 mW. The ``make signoff`` of commit c4cf57f ended
+with ``signoff: failed: signoff-part-eco signoff-top-eco``, the two runs
+described above.
+
+After the release, the two sign-off runs that had failed were run again in
+the same clone at commit ee496dc. ``make signoff-part-eco ECO_SIGNOFF_JOBS=7``
+(18:10 to 18:23):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sfb_part_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make signoff-top-eco`` was first started beside it, 40 s later. That was a
+mistake of order: the partition's run empties its folder when it starts, so
+the top's run found no partition report to read. It ended SIGNOFF FAIL with
+levels ("no run of its own has judged this GDS") and the record check
+(power 7.80 mW against 162.92, the partitions counted without their own
+power) failing, 29 passed. It was then run again alone from 18:34:
+the result follows below once the run has ended.
+

@@ -208,3 +208,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0 (router and sign-off)
      - 3,519 cells added
+   * - release-build (``clean-build.rst``)
+     - sfb_part, sfb_top, sfb_part_eco, sfb_top_eco
+     - ``make signoff`` from a fresh clone, every step; SIGNOFF PASS at both frozen levels; the ECO's release runs SIGNOFF PASS with ``--release`` at both levels; the first ECO partition run failed for a missing prerequisite
+     - +20.9 (sfb_part), +13.5 (sfb_top), +12.1 (sfb_part_eco), +18.0 (sfb_top_eco)
+     - 0
+     - +11.2, +16.0, +8.8, +16.0
+     - 0
+     - 0
+     - layouts byte for byte the signed ones

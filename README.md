@@ -17,7 +17,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
 
 ## Status
 
-**The frozen design and the signature-match ECO are signed off at both levels. Release 1.0 is made: `make release` ran `signoff run --release` on the ECO at both levels, and both ended SIGNOFF PASS (flow files of commit 0fa639a; the records that mark it are those of the commit tagged `release-1.0`).**
+**The frozen design and the signature-match ECO are signed off at both levels. Release 1.0 is made: `make release` ran `signoff run --release` on the ECO at both levels, and both ended SIGNOFF PASS (flow files of commit 0fa639a; the records that mark it are those of the commit tagged `release-1.0`). `make signoff` from a clean checkout rebuilt all four layouts byte for byte, filled the hand-off folders and passed both release runs again (run release-build, commits c4cf57f and ee496dc).**
 
 - The full-size partition (`sfb_part`, L = 4) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
@@ -30,13 +30,25 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   clock slew 36.6 ps at TT), electrical, IR (2.05%), power and the goals.
   Flat timing over both levels is clean (setup +17.5 ps at SS, hold +11.2 ps
   at FF) and the insertion delay is 134.4 to 421.1 ps against 595 ps.
-- `make signoff` from a fresh clone of commit af72227 with an empty build
-  folder rebuilt both levels of the frozen design, and both sign-off runs
-  ended SIGNOFF PASS with the record check passing, the project's own checks
-  passed on the rebuilt layouts and each failed on its damaged input; the DEF
-  and netlist of each level equal the signed ones byte for byte (run
-  clean-build in `runs/clean-build.rst`, 3 h 16 min on seven cores). That run
-  was stopped at the ECO's first step.
+- `make signoff` from a clean checkout (run release-build in
+  `runs/clean-build.rst`): in a fresh clone of commit c4cf57f with an empty
+  build folder it built both levels of the frozen design and of the ECO from
+  the sources, 4 h 53 min on 15 cores to the end of `make release`. Every
+  layout equals the signed one byte for byte. The frozen levels' sign-off
+  runs ended SIGNOFF PASS with the record check passing, and the project's
+  checks passed on the rebuilt layouts and failed on their damaged inputs.
+  The ECO partition's sign-off run failed for one missing prerequisite, the
+  patched partition's synthesis that it reads as `files.synth`, and the
+  top's on levels alone because of it. Commit ee496dc adds the prerequisite;
+  it was pulled into the same clone between steps, and the ECO's checks,
+  `make handoff` and `make release` ran from it: both release runs ended
+  SIGNOFF PASS. After the release the ECO partition's sign-off run, run again there, ended
+  SIGNOFF PASS; the top's, first started beside it, failed on levels and the
+  record because the partition's run had emptied its folder, and was run
+  again alone (its result is in the record). The clone lay outside the project's folder, so
+  no run there compared the locked limits (lock not applicable). One
+  uninterrupted `make signoff` at commit ee496dc has not been run. An earlier
+  run, clean-build, rebuilt the frozen steps alone at commit af72227.
 - The signature-match ECO partition (`sfb_part_eco`) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record`, 29 checks passed (run
   eco-clocks in `runs/closure.rst`, flow files of commit 0fa639a). Its
@@ -62,9 +74,9 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   424.6 ps against 595 ps (`make check-flat-eco`, `make check-insertion-eco`).
   The scan chains shift at both levels and no cell is SLVT. One mutant of
   the new logic survives at the top (a listed miss, see the table below).
-- `make handoff` has been run at L = 4 in the working build folder over
-  these layouts, not from a clean checkout, and filled its four folders.
-  `make signoff` has not been run from a clean checkout for the ECO.
+- `make handoff` filled its four folders from the clean checkout of run
+  release-build; their netlists, LEF, SDC and Liberty views equal the signed
+  working build's byte for byte.
 
 `signoff/pending` is empty: no sign-off item is open at either level. The listed misses and known weaknesses stand in the table below and in `runs/closure.rst`.
 
@@ -138,8 +150,8 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | insertion delay of the ECO | at most 595 ps to any flop or SRAM clock pin | 134.4 to 424.6 ps at SS over 22,066 clock pins | eco-clocks (`make check-insertion-eco`), 0fa639a |
 | top of the ECO: slack, clocks, electrical, IR | setup at SS, hold at FF; skew and clock slew bars; 2.5% per rail | setup +18.0 ps, hold +16.0 ps; port skew 31.7 ps, clock slew 36.6 ps at TT; electrical 13 of 13 items; IR 2.18% (VSS), 1.47% (VDD), estimates | eco-clocks sign-off run of the top, 0fa639a |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | eco-clocks sign-off run of the top, 0fa639a |
-| hand-off views | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, frozen and ECO, from a clean checkout | `make handoff` filled its four folders with nine views each, in the working build folder; not run from a clean checkout | eco-clocks, 0fa639a |
-| release 1.0 | `signoff run --release` at each level | made: SIGNOFF PASS with `--release` at the partition (30 checks passed, record among them) and at the top (32 checks passed) | eco-clocks release runs (`make release`), 0fa639a |
+| hand-off views | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, frozen and ECO, from a clean checkout | built from a clean checkout: `make handoff` filled its four folders with nine views each; netlists, LEF, SDC and Liberty equal the signed ones byte for byte, GDS and SPEF differ only in time stamps | release-build (`make signoff` in a fresh clone), c4cf57f and ee496dc |
+| release 1.0 | `signoff run --release` at each level | made: SIGNOFF PASS with `--release` at the partition (30 checks passed, record among them) and at the top (32 checks passed); again from the clean checkout, SIGNOFF PASS at the partition (29 passed) and at the top (31 passed), the lock not applicable there | eco-clocks release runs (`make release`), 0fa639a; release-build, ee496dc |
 
 ## Building
 
@@ -151,7 +163,7 @@ machine's `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at the top, bench and coverage at the partition, bench and coverage of the ECO's patched copy, the partition through global placement with its flow checks, both levels' constraint checks, and the floorplan and scan target checks |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; the frozen design's steps take about 3 h 20 min on seven cores at L = 4 |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; the frozen design's sign-off and checks run beside the ECO partition's layout stages; 4 h 53 min on 15 cores at L = 4 (run release-build) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, for the frozen design and the ECO, in `build/handoff/` |
 | `make eco-src`, `make eco-part`, `make final-part-eco`, `make signoff-part-eco`, `make final-top-eco`, `make signoff-top-eco` | the patched copy of the sources, the layout ECO of the signed partition, and the top reassembled over it, with their sign-off runs |
 | `make pictures`, `make pictures-eco` | layout pictures from the GDS files in `build/pictures/`: the assembled die and the partition, and the ECO's partition and reassembled top |
