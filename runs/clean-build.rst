@@ -216,5 +216,11 @@ the top's run found no partition report to read. It ended SIGNOFF FAIL with
 levels ("no run of its own has judged this GDS") and the record check
 (power 7.80 mW against 162.92, the partitions counted without their own
 power) failing, 29 passed. It was then run again alone from 18:34:
-the result follows below once the run has ended.
+18:34 to 18:58:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sfb_top_eco: 31 passed; not applicable: lock, antenna, faults
 

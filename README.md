@@ -45,7 +45,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   SIGNOFF PASS. After the release the ECO partition's sign-off run, run again there, ended
   SIGNOFF PASS; the top's, first started beside it, failed on levels and the
   record because the partition's run had emptied its folder, and was run
-  again alone (its result is in the record). The clone lay outside the project's folder, so
+  again alone and ended SIGNOFF PASS (31 passed, levels and record 17 of 17 among them). The clone lay outside the project's folder, so
   no run there compared the locked limits (lock not applicable). One
   uninterrupted `make signoff` at commit ee496dc has not been run. An earlier
   run, clean-build, rebuilt the frozen steps alone at commit af72227.
