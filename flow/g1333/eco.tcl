@@ -1,0 +1,133 @@
+source flow/lib/flow.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set ::clock_tree_built 1
+load_stage route flow/$design/func.sdc [expr {[info exists hardened_blocks] ? $hardened_blocks : {}}]
+
+# parasitics of the routed layout
+# Extraction drops the router's patches from the database, so this session writes only the list
+# of swaps, and the final stage applies it to the routed database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+
+# The RVT, LVT and SLVT flavours of a cell share one layout, so a cell on a short path can take
+# the next faster one without moving a cell or a wire. SLVT stops short of the share.
+proc faster_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_R$} $name {_L} twin] && ![regsub {_L$} $name {_SL} twin]} {
+    return NULL
+  }
+  if {[string match *_SL $twin] && $::slvt_count >= $::slvt_most} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc count_slvt {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+lassign [count_slvt] cells slvt_count
+set slvt_most [expr {int(0.33 * $cells)}]
+set swaps {}
+
+proc swap_to {inst twin} {
+  if {[string match *_SL [$twin getName]]} {
+    incr ::slvt_count
+  }
+  $inst swapMaster $twin
+  lappend ::swaps [list [$inst getName] [$twin getName]]
+}
+
+# setup swaps
+set setup_margin 10
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] \
+    -group_path_count 500 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  set swapped 0
+  foreach end $ends {
+    set pins [[$end path] pins]
+    set start [lsearch $pins [[[$end path] start_path] pin]]
+    if {$start < 0} {
+      error "eco: the startpoint is not on the path to [get_full_name [$end pin]]"
+    }
+    foreach pin [lrange $pins 0 $start] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set twin [faster_twin $inst]
+      if {$twin ne "NULL"} {
+        swap_to $inst $twin
+        incr swapped
+      }
+    }
+  }
+  puts [format "eco: round %d, %d endpoints under %d ps, %d cells swapped, %d SLVT" $round [llength $ends] \
+    $setup_margin $swapped $slvt_count]
+  if {!$swapped} {
+    break
+  }
+}
+
+# slew swaps
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swapped 0
+  set over 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr over
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set twin [faster_twin $inst]
+      if {$twin ne "NULL"} {
+        swap_to $inst $twin
+        incr swapped
+      }
+    }
+  }
+  puts [format "eco: slew round %d, %d pins over the limit, %d drivers swapped" $round $over $swapped]
+  if {!$swapped} {
+    break
+  }
+}
+report_corner_slack eco
+lassign [count_slvt] cells slvt_count
+puts [format "eco: %d of %d cells SLVT (%.1f%%)" $slvt_count $cells [expr {100.0 * $slvt_count / $cells}]]
+
+set handle [open $build_dir/eco_swaps.txt w]
+foreach swap $swaps {
+  puts $handle $swap
+}
+close $handle
+puts "eco: [llength $swaps] swaps written to $build_dir/eco_swaps.txt"

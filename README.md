@@ -17,7 +17,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
 
 ## Status
 
-**The frozen design and the signature-match ECO are signed off at both levels. Release 1.0 is made: `make release` ran `signoff run --release` on the ECO at both levels, and both ended SIGNOFF PASS (flow files of commit 0fa639a; the records that mark it are those of the commit tagged `release-1.0`). `make signoff` from a clean checkout rebuilt all four layouts byte for byte, filled the hand-off folders and passed both release runs again (run release-build, commits c4cf57f and ee496dc).**
+**The frozen design and the signature-match ECO are signed off at both levels. Release 1.0 is made: `make release` ran `signoff run --release` on the ECO at both levels, and both ended SIGNOFF PASS (flow files of commit 0fa639a; the records that mark it are those of commit f409f9b). `make signoff` from a clean checkout rebuilt all four layouts byte for byte, filled the hand-off folders and passed both release runs again (run release-build, commits c4cf57f and ee496dc).**
 
 - The full-size partition (`sfb_part`, L = 4) is **signed off**: its
   sign-off run ended SIGNOFF PASS with `--record` (run full-size, flow files
@@ -163,7 +163,7 @@ machine's `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at the top, bench and coverage at the partition, bench and coverage of the ECO's patched copy, the partition through global placement with its flow checks, both levels' constraint checks, and the floorplan and scan target checks |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; the frozen design's sign-off and checks run beside the ECO partition's layout stages; 4 h 53 min on 15 cores at L = 4 (run release-build) |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, the project's own checks on the signed layouts, the same for the ECO, the hand-off views and the release bars; the frozen design's sign-off and checks run beside the ECO partition's layout stages; about 5 to 6 hours on 15 cores at L = 4 (4 h 53 min in run release-build, 6 h 1 min in a later build from a fresh clone of commit 2f7e653) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, for the frozen design and the ECO, in `build/handoff/` |
 | `make eco-src`, `make eco-part`, `make final-part-eco`, `make signoff-part-eco`, `make final-top-eco`, `make signoff-top-eco` | the patched copy of the sources, the layout ECO of the signed partition, and the top reassembled over it, with their sign-off runs |
 | `make pictures`, `make pictures-eco` | layout pictures from the GDS files in `build/pictures/`: the assembled die and the partition, and the ECO's partition and reassembled top |
