@@ -7,32 +7,37 @@ FLAT_CORNERS := slow fast
 .PHONY: check-floorplan check-scan check-x check-slvt check-insertion check-flat test-checks check-flat-eco \
   check-insertion-eco check-slvt-eco check-scan-eco
 
-# floorplan and scan targets, of the top too once it is placed
-FLOORPLAN_LEVELS := sfb_part $(if $(wildcard $(TOP)/place.odb),sfb_top)
-
-check-floorplan: $(PART)/place.odb
+# $(call floorplan_levels,levels,top database): each level's placed database against its
+# targets, and a note when the top's does not exist yet
+define floorplan_levels
 	@mkdir -p $(CHECKS)/logs
 	@failed=0; \
-	for level in $(FLOORPLAN_LEVELS); do \
+	for level in $(1); do \
 	  log=$(CHECKS)/logs/floorplan_$$level.log; \
 	  env BLOCK=$$level STAGE=place $(CHECK_OPENROAD) checks/floorplan_targets.tcl > $$log 2>&1 || failed=1; \
 	  grep "^floorplan:\|^Error" $$log || { echo "floorplan: $$level gave no result, see $$log"; failed=1; }; \
 	done; \
-	$(if $(filter sfb_top,$(FLOORPLAN_LEVELS)),,echo "floorplan: $(TOP)/place.odb does not exist yet, so the top was not checked";) \
+	$(if $(wildcard $(2)),,echo "floorplan: $(2) does not exist yet, so the top was not checked";) \
 	exit $$failed
+endef
 
-# partition chains, and all 20 at the top once it is placed, through the placed partition's netlist
-check-scan: $(PART)/place.odb $(if $(wildcard $(TOP)/place.odb),$(CHECKS)/placed/sfb_part/layout/final.v)
+# floorplan targets, of the top too once it is placed
+check-floorplan: $(PART)/place.odb
+	$(call floorplan_levels,sfb_part $(if $(wildcard $(TOP)/place.odb),sfb_top),$(TOP)/place.odb)
+
+# Chains are shifted on the final databases, after clock tree, hold repair and the timing ECO.
+# The top's 20 are shifted once it is routed, through the routed partition's netlist.
+check-scan: $(PART)/final.odb $(PART)/final.v
 	@mkdir -p $(CHECKS)/logs
-	$(call run,$(CHECKS)/logs/scan_part.log,python3 checks/scan_shift.py --top sfb_part --odb $(PART)/place.odb \
+	$(call run,$(CHECKS)/logs/scan_part.log,python3 checks/scan_shift.py --top sfb_part --odb $(PART)/final.odb \
 	  --chains $(PART)/scan_chains.txt --model sim/fakeregfile_128x64.sv --work $(CHECKS)/scan_part)
 	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_part.log
-ifeq ($(wildcard $(TOP)/place.odb),)
-	@echo "scan_shift: $(TOP)/place.odb does not exist yet, so the top was not shifted"
+ifeq ($(wildcard $(TOP)/final.odb),)
+	@echo "scan_shift: $(TOP)/final.odb does not exist yet, so the top's 20 chains were not shifted"
 else
-	$(call run,$(CHECKS)/logs/scan_top.log,python3 checks/scan_shift.py --top sfb_top --odb $(TOP)/place.odb \
+	$(call run,$(CHECKS)/logs/scan_top.log,python3 checks/scan_shift.py --top sfb_top --odb $(TOP)/final.odb \
 	  --chains $(TOP)/scan_chains.txt --block-chains $(PART)/scan_chains.txt --copies 4 \
-	  --netlist $(CHECKS)/placed/sfb_part/layout/final.v --model sim/fakeregfile_128x64.sv --clock clk --clock hclk \
+	  --netlist $(PART)/final.v --model sim/fakeregfile_128x64.sv --clock clk --clock hclk \
 	  --work $(CHECKS)/scan_top)
 	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_top.log
 endif
@@ -60,14 +65,15 @@ check-insertion:
 	$(call run,$(CHECKS)/logs/insertion.log,$(CHECK_STA) checks/insertion_delay.tcl)
 	@grep "^flat:\|^insertion:" $(CHECKS)/logs/insertion.log
 
-# $(call flat_timing,run suffix): every mode at each corner on the signed runs of both levels
+# $(call flat_timing,run suffix,settings): every mode at each corner on the signed runs of both
+# levels, with further environment settings if given
 define flat_timing
 	@mkdir -p $(CHECKS)/logs
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS)/logs/flat$(1)_$${mode}_$$corner.log; \
-	    env RUN_SUFFIX=$(1) MODE=$$mode CORNER=$$corner $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    env RUN_SUFFIX=$(1) $(2) MODE=$$mode CORNER=$$corner $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep "^flat: .*: \|^Error" $$log || { echo "flat: $$mode $$corner gave no result, see $$log"; failed=1; }; \
 	  done; \
 	done; \

@@ -9,6 +9,22 @@ set corner_tags {slow SS fast FF}
 # The ECO's runs are named after the level with a suffix (sfb_top_eco, sfb_part_eco).
 set run_suffix [expr {[info exists ::env(RUN_SUFFIX)] ? $::env(RUN_SUFFIX) : ""}]
 
+# SDC_DIR names another configuration's constraint folder (flow/sfb_top_g1333). A mode with no
+# file there is read from release 1.0's folder, as the grade's overlay does.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow/$top"}]
+
+proc mode_sdc {mode} {
+  set file $::sdc_dir/$mode.sdc
+  if {![file isfile $file]} {
+    set file flow/$::top/$mode.sdc
+  }
+  if {![file isfile $file]} {
+    error "missing $file"
+  }
+  puts "flat: $mode constraints: $file"
+  return $file
+}
+
 proc level_file {name path} {
   set file $::signoff_dir/$name$::run_suffix/$path
   if {![file isfile $file]} {

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 read_flat_design $corner
 check_annotation
 set ::clock_tree_built 1
-read_sdc flow/$top/$mode.sdc
+read_sdc [mode_sdc $mode]
 
 # a case from tests/cases damages the design here to show that the check fails
 if {[info exists ::env(CHECK_CASE)]} {

@@ -64,16 +64,34 @@ proc partition_targets {stage} {
 
   # utilization
   # Repair adds buffers and resizes cells, so a placed database may stand up to five points
-  # above the 53% that sized the core.
+  # above the 53% that sized the core. A level whose netlist no longer fits that window sets
+  # its own in its setup as utilization_window, by phase (floorplan for floorplan and
+  # global_place, placed for the later stages).
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / $core_area}]
-  set most [expr {$stage in {floorplan global_place} ? 55.0 : 58.0}]
-  judge utilization [expr {$utilization >= 51.0 && $utilization <= $most}] \
-    [format "%.1f%% of the core (%.1f of %.1f um2), from 51%% to %.0f%% at %s" $utilization $area $core_area $most $stage]
+  set phase [expr {$stage in {floorplan global_place} ? "floorplan" : "placed"}]
+  if {[info exists ::utilization_window]} {
+    set setup flow/$::env(BLOCK)/setup.tcl
+    if {![dict exists $::utilization_window $phase]} {
+      error "utilization_window of $setup has no $phase window"
+    }
+    lassign [dict get $::utilization_window $phase] least most
+    if {![string is double -strict $least] || ![string is double -strict $most] || $least > $most} {
+      error "unparsed $phase window in $setup: [dict get $::utilization_window $phase]"
+    }
+    set origin ", the window set in $setup"
+  } else {
+    set least 51.0
+    set most [expr {$phase eq "floorplan" ? 55.0 : 58.0}]
+    set origin ""
+  }
+  judge utilization [expr {$utilization >= $least && $utilization <= $most}] \
+    [format "%.1f%% of the core (%.1f of %.1f um2), from %g%% to %g%% at %s%s" $utilization $area $core_area \
+      $least $most $stage $origin]
 
   # keep-outs
   set rings {}
@@ -342,6 +360,6 @@ if {$design eq "sfb_part"} {
 }
 
 if {$misses} {
-  error "$misses floorplan targets missed in $design at $stage"
+  error "$misses floorplan targets missed in $::env(BLOCK) at $stage"
 }
-puts "floorplan: $design meets its targets at $stage"
+puts "floorplan: $::env(BLOCK) meets its targets at $stage"

@@ -2,7 +2,7 @@ source checks/flat_design.tcl
 read_flat_design slow
 check_annotation
 set ::clock_tree_built 1
-read_sdc flow/$top/func.sdc
+read_sdc [mode_sdc func]
 
 # a case from tests/cases damages the design here to show that the check fails
 if {[info exists ::env(CHECK_CASE)]} {

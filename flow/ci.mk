@@ -36,3 +36,4 @@ test-ci-floorplan: $(PART)/global_place.odb
 # patched copy hashes, so that release 1.0's stages see no change of their inputs.
 include flow/g1333/grade.mk
 include flow/g1333/ci.mk
+include flow/g1333/checks.mk

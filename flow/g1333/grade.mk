@@ -223,3 +223,43 @@ $(G_TOP)/views/sfb_top_%.lib: $(G_TOP)/views.stamp
 $(G_TOP)/views/sfb_top.lef $(G_TOP)/views/sfb_top.v $(G_TOP)/views/sfb_top.sdc &: $(G_TOP)/views.stamp
 	$(call run,$(G_TOP)/logs/abstract.log,env BLOCK=sfb_top_g1333 GRADE_SCRIPT=flow/lib/abstract_view.tcl \
 	  $(G_TOP_OPENROAD) flow/g1333/run.tcl)
+
+# sign-off, hand-off and release
+.PHONY: signoff-part-g1333 signoff-top-g1333 handoff-g1333 g1333 release-g1333
+
+signoff-part-g1333: final-part-g1333 views-part-g1333 $(G_PART)/synth.v $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_part_g1333.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-g1333: final-top-g1333 views-part-g1333 $(G_TOP)/synth.v $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_top_g1333.toml -j $(SIGNOFF_JOBS)
+
+G_HANDOFF_FILES := sfb_part_g1333:$(G_PART_VIEW_FILES) $(G_PART)/final.gds $(G_PART)/final.v $(G_PART)/final.spef \
+  sfb_top_g1333:$(G_TOP_VIEW_FILES) $(G_TOP)/final.gds $(G_TOP)/final.v $(G_TOP)/final.spef
+
+handoff-g1333: $(subst sfb_part_g1333:,,$(subst sfb_top_g1333:,,$(G_HANDOFF_FILES)))
+	@folder=""; for entry in $(G_HANDOFF_FILES); do \
+	  case $$entry in *:*) folder=$(HANDOFF)/$${entry%%:*}; entry=$${entry#*:}; rm -rf $$folder; mkdir -p $$folder;; esac; \
+	  cp $$entry $$folder/; \
+	done
+	@for folder in $(HANDOFF)/sfb_part_g1333 $(HANDOFF)/sfb_top_g1333; do echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; done
+
+# The grade from its sources: both levels to GDS, the sign-off run of each, the project's checks on
+# the signed layouts and their damaged inputs, and the hand-off views. A failed step does not stop
+# the later ones, and is listed in build/g1333_failed.txt.
+G_STEPS := final-part-g1333 views-part-g1333 signoff-part-g1333 final-top-g1333 views-top-g1333 signoff-top-g1333 \
+  checks-g1333 test-checks-g1333 handoff-g1333
+G_FAILED := build/g1333_failed.txt
+
+g1333:
+	@mkdir -p build; : > $(G_FAILED); \
+	for step in $(G_STEPS); do \
+	  echo "g1333: $$step started $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(G_FAILED); \
+	done; \
+	failed=$$(tr '\n' ' ' < $(G_FAILED)); \
+	if [ -n "$$failed" ]; then echo "g1333: failed: $$failed"; exit 1; fi; \
+	echo "g1333: every step ran $$(date -u +%H:%M:%S), see each step's verdict above"
+
+release-g1333: final-part-g1333 views-part-g1333 final-top-g1333 $(G_PART)/synth.v $(G_TOP)/synth.v $(SRAM_POWER_VIEW)
+	signoff run signoff/sfb_part_g1333.toml --release -j 8
+	signoff run signoff/sfb_top_g1333.toml --release -j 8

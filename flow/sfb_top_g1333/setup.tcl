@@ -11,10 +11,12 @@ set partition_views build/sfb_part_g1333/views
 set partition_gds build/sfb_part_g1333/final.gds
 set black_box_libs [glob -nocomplain $partition_views/${partition}_slow.lib]
 
-# SLVT cells, as at the partition: read by the layout stages, dont-use outside setup repair
-set synth_vt_tags $vt_tags
+# threshold voltages, as at the partition
 set slvt_cells {*_ASAP7_75t_SL}
-if {[info commands yosys] eq ""} {
-  lappend vt_tags SL
+if {[info commands yosys] ne ""} {
+  set vt_tags {L}
+} else {
+  set vt_tags {L R SL}
   lappend dont_use $slvt_cells
+  source flow/g1333/slvt.tcl
 }
