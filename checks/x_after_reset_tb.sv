@@ -65,8 +65,8 @@ module x_after_reset_tb;
     .scan_out(scan_out)
   );
 
-  always #0.4165 clk = ~clk;
-  always #1.0 hclk = ~hclk;
+  real clk_ns = 0.833;
+  real hclk_ns = 2.0;
 
   // samples
   always @(negedge clk) begin
@@ -148,6 +148,17 @@ module x_after_reset_tb;
       core_samples, fabric_samples, unknowns, verdicts, vd_ready);
     $display("x_after_reset: finished");
     $finish;
+  end
+
+  // clocks, at the design's periods when given
+  initial begin
+    void'($value$plusargs("clk_ns=%f", clk_ns));
+    forever #(clk_ns / 2) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
+    forever #(hclk_ns / 2) hclk = ~hclk;
   end
 
 endmodule

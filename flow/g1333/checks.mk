@@ -1,5 +1,5 @@
-G_CHECKS := check-floorplan-g1333 check-scan-g1333 check-slvt-g1333 check-insertion-g1333 check-flat-g1333 \
-  test-checks-g1333
+G_CHECKS := check-floorplan-g1333 check-scan-g1333 check-x-g1333 check-slvt-g1333 check-insertion-g1333 \
+  check-flat-g1333 test-checks-g1333
 
 .PHONY: checks-g1333 $(G_CHECKS)
 
@@ -9,7 +9,6 @@ checks-g1333:
 	for check in $(G_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "x_after_reset: the grade's patched sources were not checked, because iverilog does not compile $(G_SRC)/rtl/sfb_match.sv"; \
 	if [ -n "$$failed" ]; then echo "checks-g1333: failed:$$failed"; exit 1; fi
 
 # floorplan targets, in the partition's window from its setup
@@ -31,6 +30,21 @@ else
 	  --work $(CHECKS)/scan_top_g1333)
 	@grep "^chain\|^scan_shift: [0-9]" $(CHECKS)/logs/scan_top_g1333.log
 endif
+
+# The grade is simulated at gate level, because iverilog does not compile the patched
+# $(G_SRC)/rtl/sfb_match.sv. Each level's routed netlist is taken once it exists, its
+# synthesized one until then. The netlists are no prerequisites, so that the check never
+# starts a stage of the grade.
+G_X_NETLISTS := $(foreach level,$(G_TOP) $(G_PART),$(firstword $(wildcard $(level)/final.v) $(level)/synth.v))
+G_X := python3 checks/x_after_reset.py --design signoff/sfb_top_g1333.design.json $(addprefix --netlist ,$(G_X_NETLISTS))
+
+check-x-g1333:
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/x_after_reset_g1333.log,$(G_X) --work $(CHECKS)/x_after_reset_g1333)
+	@grep "^x_after_reset:" $(CHECKS)/logs/x_after_reset_g1333.log
+	@for netlist in $(filter %/synth.v,$(G_X_NETLISTS)); do \
+	  echo "x_after_reset: $${netlist%synth.v}final.v does not exist yet, so $$netlist was simulated"; \
+	done
 
 check-slvt-g1333: $(G_PART)/final.odb
 	@mkdir -p $(CHECKS)/logs
@@ -56,9 +70,11 @@ check-insertion-g1333: flow/sfb_top_g1333/func.sdc
 check-flat-g1333: flow/sfb_top_g1333/func.sdc
 	$(call flat_timing,_g1333,$(G_FLAT_SDC))
 
-# the grade's floorplan window on a bad input from tests/cases
+# the grade's floorplan window and gate-level reset on bad inputs from tests/cases
 test-checks-g1333: $(G_PART)/place.odb
 	@mkdir -p $(CHECKS)/logs
 	$(call expect_failure,floorplan_cells_added,utilization: MISSED.*sfb_part_g1333/setup.tcl,\
 	  env BLOCK=sfb_part_g1333 STAGE=place CHECK_CASE=tests/cases/floorplan_cells_added.tcl $(CHECK_OPENROAD) \
 	  checks/floorplan_targets.tcl)
+	$(call expect_failure,x_reset_never_applied_g1333,unknown after reset,\
+	  $(G_X) --case tests/cases/x_reset_never_applied.args --work $(CHECKS)/x_reset_never_applied_g1333)
