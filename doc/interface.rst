@@ -513,9 +513,9 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 20 ns, which is 24 ``clk`` periods
-and 10 ``hclk`` periods. This covers each side's two-flop synchronizer of the
-other side's reset and request, and the handshake's return to idle. Both
-resets may be asserted together, in any order and at any time.
+at 1.2 GHz and 10 ``hclk`` periods. This covers each side's two-flop
+synchronizer of the other side's reset and request, and the handshake's return
+to idle. Both resets may be asserted together, in any order and at any time.
 
 Register access
 ---------------
@@ -803,3 +803,118 @@ comes one cycle later than the port. If ``rst_n`` is first sampled high in cycle
 c, the SRAM clear runs and ``vd_ready`` is high from cycle c+134. The partition
 stays ready until ``rst_n`` falls. A swap takes effect only while the partition is
 ready. A request that arrives during the clear stays pending until then.
+
+Speed grade 1.333 GHz
+---------------------
+
+Release 1.1 runs the same RTL with ``clk`` at 1.333 GHz (750 ps), and ``hclk``
+stays at 500 MHz. Every cycle number in this specification holds unchanged at
+the grade, for example the verdict 12 cycles after its event (9.0 ns) and
+``vd_ready`` 138 cycles after the core reset is released (103.5 ns). The
+figures that are given above at 1.2 GHz change as follows.
+
+Cycle-counted registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+REHASH_CYCLES, TICK_CYCLES and BUCKET_INTERVAL set a time as a count of
+``clk`` cycles, so their reset values give times 10% shorter and rates 11%
+higher than at 1.2 GHz. To keep release 1.0's times, software writes the
+scaled values, which are the nearest counts at 750 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Interval (cycles)
+     - Reset value
+     - Time at 1.2 GHz
+     - Time at 1.333 GHz
+     - Scaled value
+     - Scaled time at 1.333 GHz
+   * - REHASH_CYCLES
+     - N
+     - 65,536
+     - 54.61 us
+     - 49.15 us
+     - 72,818 (0x0001_1C72)
+     - 54.61 us
+   * - TICK_CYCLES
+     - N + 1
+     - 0x00FF
+     - 213.3 ns
+     - 192.0 ns
+     - 283 (0x011B)
+     - 213.0 ns
+   * - BUCKET_INTERVAL
+     - N + 1
+     - 0x003F
+     - 53.3 ns (18.75 M tokens/s)
+     - 48.0 ns (20.83 M tokens/s)
+     - 70 (0x0046)
+     - 53.25 ns (18.78 M tokens/s)
+
+N is the register's value. A time takes 10/9 as many cycles at the grade as at
+1.2 GHz. FREEZE_TICKS counts ticks of the time base, so the freeze time and the
+stamp's wrap after 16 ticks follow TICK_CYCLES and FREEZE_TICKS keeps its
+value. THRESHOLD, P_INCREMENT, P_DECREMENT and BUCKET_DEPTH count no time. A
+statistics counter counts at most once a cycle, so it wraps after no fewer
+than 2^32 cycles, 3.22 s against 3.58 s at 1.2 GHz.
+
+Rehash interval and scrub
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rehash interval must exceed the longest stay of a packet in the queue
+manager (see Rehash). A stay of T needs REHASH_CYCLES above T / 0.75 ns, which
+is 1,333.3 cycles for every microsecond of stay against 1,200 at 1.2 GHz. The
+smallest value is the next whole count, for example 72,818 for the 54.61 us
+that the reset value gives at 1.2 GHz. At the grade the reset value covers
+stays shorter than 49.15 us only.
+
+A scrub needs 128 cycles in which P1 holds no accepted event, whatever the
+clock. The share of such free cycles depends on the clock, because the packet
+rate fixes the event rate in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 595 Mpps
+     - 1.2 GHz
+     - 1.333 GHz
+   * - events of one group
+     - 1,190.5 M/s
+     - 1,190.5 M/s
+   * - free cycles
+     - 9.5 M/s, one in 126
+     - 142.9 M/s, one in 9.3
+   * - scrub, on average
+     - about 16,200 cycles (13.5 us)
+     - about 1,200 cycles (0.90 us)
+
+At a packet rate R and a clock f a scrub takes 128 / (1 - 2R / f) cycles on
+average. It does not end while every cycle carries an event, which at the
+grade is 666.7 Mpps. The rehash interval must also exceed the scrub time, so
+REHASH_CYCLES must stay above about 1,200 at 595 Mpps.
+
+Reset length
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz
+     - 1.333 GHz
+   * - each reset held low for at least
+     - 20 ns, 24 ``clk`` and 10 ``hclk`` periods
+     - 20 ns, 26.7 ``clk`` periods (27 whole periods) and 10 ``hclk`` periods
+   * - synchronizers and handshake, four periods of each clock
+     - 11.3 ns
+     - 11.0 ns
+   * - fabric side sees the core leave reset, two ``clk`` and two to three
+       ``hclk`` periods after ``rst_n`` rises
+     - 5.7 to 7.7 ns
+     - 5.5 to 7.5 ns
+
+Note that 24 ``clk`` periods last only 18 ns at 750 ps, so a reset generator
+that counts ``clk`` cycles must count at least 27. The bound of 8 ns given in
+Register access holds at the grade.
