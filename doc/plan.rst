@@ -498,3 +498,451 @@ No test had queued more than 128 packets of one flow, so bit 7 of the bin
 count stuck at 0 in one level's bin words went unseen. The ``deep_standing``
 test holds 300 packets of each of 16 flows a group across a swap, and catches
 it.
+
+Speed grade 1.333 GHz
+---------------------
+
+Release 1.1 is the same function at a 750 ps clock (1.333 GHz). Its latency
+stays 12 cycles (9.0 ns), since the queue manager's delay line counts cycles,
+and the block takes 5.33 events/ns. It is built as ``sfb_part_g1333`` and
+``sfb_top_g1333`` from the frozen sources with the signature-match patch
+applied, synthesized whole, so that the match logic is placed with the rest
+from the start. Release 1.0's partition outline, pins, SRAM placement, die,
+partition placement and bump plan are kept, so integration sees the same views
+apart from timing. Setup is timed at SS with 25 ps of uncertainty and 5%
+derates (10% on the SRAM), as in release 1.0. The crossings between the two
+clocks and the reset inputs are bounded to one period, 750 ps.
+
+A figure that names a run was measured in that run. Run *budget-750* timed
+release 1.0's partition at 750 ps against the grade's constraints, on the
+final netlist and extraction of a rebuild of run *full-size* with the same
+slack (+20.9 ps of setup at SS, +11.2 ps of hold at FF). The other runs named
+here were at 833 ps, and a figure without a run is derived here. Figures on
+paths through an SRAM and every power and drop figure rest on the SRAM's
+typical-only view and are estimates.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A register-to-register path keeps its delays, derates and uncertainty when
+the period shrinks, so a path with slack S at 833 ps has S - 83 ps at 750 ps.
+Less the uncertainty, 725 ps remain for the clock-to-output, the logic and the
+setup time, against 808 ps in release 1.0. A slack at 833 ps given below
+without a run is that of run *budget-750* plus 83 ps, on the same layout.
+
+The kit's slow views give a cell at mid-table slew and load 19 to 25% less
+delay in LVT than in RVT, and 15 to 21% less in SLVT than in LVT. Release
+1.0's paths still contain many RVT cells, so LVT is the first step and SLVT
+the second. In run *budget-750* every RVT cell with a negative slack at its
+output took its LVT twin, and then every such LVT cell took its SLVT twin,
+each step in rounds until no such cell was left. A twin has the same footprint
+and pins, so the extraction still holds, and the swaps were not written to the
+database. A swapped cell counts to the group of the worst path through its
+output at the start of its round. The table gives each group's worst path in
+run *budget-750* and the swaps that closed it, and derives the rows of the
+match compare and the spine hops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (worst of the group)
+     - Slack at 833 ps (ps)
+     - Slack at 750 ps (ps)
+     - Failing endpoints
+     - To LVT (cells)
+     - To SLVT (cells)
+   * - read-modify-write loop, ``p5_high_select_to_qf[0]`` to
+       ``p6_data[47]`` of level 1 set 1, 14 cells
+     - +21.5 (full-size)
+     - -61.5
+     - 380
+     - 2,030
+     - 890
+   * - hash trees, ``u_hash.signature[30]`` to ``bin_index[3]`` of level 0
+       set 1, 10 cells
+     - +20.9 (full-size)
+     - -62.1
+     - 64
+     - 2,360
+     - 0
+   * - minimum gather, ``u_decide.stage_generation[6]`` to ``p7_row0[0]``,
+       19 cells
+     - +43.2
+     - -39.8
+     - 30
+     - 127
+     - 0
+   * - token bucket, ``u_bucket.tokens[0]`` to ``tokens[6]`` and to its
+       clock gate's enable, 22 cells
+     - +42.1
+     - -40.9
+     - 15
+     - 57
+     - 55
+   * - configuration read, ``u_regs.access_addr[7]`` to ``cfg_rdata[4]``,
+       9 cells
+     - +64.6 (closure)
+     - -18.4
+     - 2
+     - 14
+     - 0
+   * - P4 tag to the P5 forwarding selects, ``p4_tag`` of level 3 set 0 to
+       ``p5_high_select_to_other[3]`` of level 0 set 0, 7 cells
+     - +72.3
+     - -10.7
+     - 12
+     - 11
+     - 0
+   * - clock gate enables of the register block and control,
+       ``u_control.tick_count[0]`` to a gate's enable, 14 cells
+     - +57.2
+     - -25.8
+     - 2
+     - 10
+     - 0
+   * - cells on no failing path
+     -
+     -
+     -
+     - 45
+     - 2
+   * - SRAM read data to P5 (estimate)
+     - +242.2
+     - +159.2
+     - 0
+     -
+     -
+   * - match compare, signature twins to the P2 compare registers
+     - at least +12.1 (eco-clocks)
+     - about -14 (estimate)
+     - not timed
+     - not timed
+     - not timed
+   * - spine hops at the top (T1 to T2, T3 to T4)
+     - at least +13.5 (route-clean)
+     - at least -69.5
+     - not timed
+     - not timed
+     - not timed
+   * - whole partition
+     - +20.9 (full-size)
+     - -62.1, and +2.0 after the swaps
+     - 505, and 0 after the swaps
+     - 4,654
+     - 947
+
+The hash trees need no SLVT. The RVT cells of their worst path take 666 ps of
+its 739 ps, so LVT gains 127 to 167 ps there against the 62.1 ps missing. The
+read-modify-write loop's worst path is half LVT already (361 ps of 738 ps, the
+launching flop included), and the loop still misses by 41.3 ps after the LVT
+step, so nearly all the SLVT cells go there, 890 cells or about 111 a bin
+pipeline. The minimum gather and the configuration read close with LVT. The
+cells on no failing path had a negative slack at their output but no failing
+path through it at SS.
+
+The match compare did not exist in release 1.0's partition, and in the ECO
+partition its slack is known only to be at least the ECO's worst. At synthesis
+the compare into a P2 register had 335 ps (Signature-match ECO) against the
+hash's 287 ps, and the hash lost 266 ps from synthesis to the routed layout.
+The same loss puts the compare at about +69 ps at 833 ps and -14 ps at 750
+ps. The compare is built like the hash, from exclusive-OR gates on the
+signature bits and a tree 13 cells deep, and the hash closed with LVT alone.
+
+The top was not timed at 750 ps. Its worst path at 833 ps was a scan path, so
+no spine hop is more than 69.5 ps short, or 65.0 ps on the ECO top (+18.0 ps,
+eco-clocks). The spine hops are mostly wire, which SLVT does not speed up, and
+their split between wire and cells is measured on the grade's top.
+
+After the swaps the partition met setup with +2.0 ps, and hold at FF with
++10.0 ps against +11.2 ps before, its worst hold path being a scan link in a
+bin pipeline (run *budget-750*). The SLVT share is counted in cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - 35% share (cells)
+     - SLVT needed (cells)
+   * - partition of release 1.0 (full-size)
+     - 31,328
+     - 10,964
+     - 947 (3.0%, budget-750), on release 1.0's layout
+   * - partition with the match logic (eco-clocks)
+     - 34,847
+     - 12,196
+     - not timed, about the same if the compare closes with LVT
+   * - top (route-clean)
+     - 16,555
+     - 5,794
+     - left to the grade's top runs
+
+The count keeps release 1.0's placement, wires and drives, so it sizes the
+need rather than predicting the grade's layout, whose synthesis at 750 ps
+maps more of the logic to LVT from the start.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets count from the mean clock arrival at its registers,
+as in release 1.0 (Port timing). At 750 ps they keep release 1.0's shares of
+the period, 30% for the event, verdict and statistics ports and 36% for the
+configuration bus and reset. The scan pins are budgeted net of the top's wire.
+The last column is the worst slack of release 1.0's partition against the
+grade's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+     - Release 1.0, max (ps)
+     - Slack at 750 ps, budget-750 (ps)
+   * - ``ev_*``, ``rehash_request``
+     - func
+     - 225, 0
+     -
+     - 250
+     - +275.1
+   * - ``vd_*`` (``vd_ready`` among them), ``st_*``, ``rehash_busy``
+     - func
+     -
+     - 225, 0
+     - 250
+     - +278.1
+   * - ``rst_n``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - func
+     - 270, 0
+     -
+     - 300
+     - +229.3
+   * - ``cfg_rdata``
+     - func
+     -
+     - 270, 0
+     - 300
+     - +257.8
+   * - ``scan_in``
+     - func
+     - 450, 0
+     -
+     - 250
+     - +63.6 (``scan_in[2]``)
+   * - ``scan_out``
+     - func
+     -
+     - 450, 0
+     - 250
+     - +25.3 (``scan_out[3]``)
+   * - every port
+     - shift (10 ns)
+     - 3,000, 0
+     - 3,000, 0
+     - 3,000
+     -
+
+The top keeps its external delays as absolute times, 330 ps on ``ev_*`` and
+``vd_*`` and 1.0 ns on the AHB-Lite ports, so a verdict has 750 - 330 - 25 =
+395 ps from the T4 clock edge. The verdict outputs had at least 160.1 ps of
+slack at 833 ps in run first-pass (L = 3), which leaves about 77 ps.
+
+Each scan chain runs from a top port to a partition pin, up to about 233 um
+to a north partition, with no top flop between. The top's scan ports take 30%
+of the period outside (225 ps), so a flat scan path has 750 - 25 - 225 = 500
+ps for the top's port-to-pin delay t and the partition's delay p between
+the pin and the chain's first or last flop. The worst flat path of release
+1.0, ``scan_in[14]`` to ``u_part3/scan_in[2]``, took t + p = 540.5 ps with
++17.5 ps of slack (route-clean), so every scan path of release 1.0 is at most
+40.5 ps short at 750 ps. Neither level's own timing sees it, since each times
+only its side of the pin (design review of the speed grade, G2). The
+partition's scan pins are therefore budgeted at 225 ps plus t, which holds p
+to 500 - t.
+
+No port-to-pin delay has been measured on the grade's top yet. In release
+1.0's partition p is 211.4 ps on ``scan_in[2]`` (750 - 25 - 450 - 63.6, run
+*budget-750*), so t on that chain was at most 540.5 - 211.4 = 329.1 ps, less where the top's slew
+at the pin lengthens p. The constraints take t as 225 ps (the 450 ps in the
+table), which holds only if the grade's top reaches every partition scan pin
+within 225 ps, about 104 ps faster than release 1.0's worst chain. With
+release 1.0's wire the budget becomes 554 ps and p must fall to 171 ps, 40 ps
+below release 1.0's ``scan_in[2]``. The measured t of each chain comes from
+the grade's top runs, the scan budgets are set from it, and flat timing of
+both levels in both modes judges the result.
+
+Utilization
+~~~~~~~~~~~
+
+The grade keeps release 1.0's outline, 101.088 x 125.280 um with a core of
+98.496 x 123.120 um (12,126.8 um2), which was sized at 53% from the frozen
+netlist (Floorplan). Sized again at 53% from the merged netlist, the outline
+and the die would exceed their area ceilings of 13,200 and 58,000 um2 (design
+review of the speed grade, G1), and integration's views would change. The
+merged netlist fills more of the kept core, and the grade's floorplan check
+holds the window derived here.
+
+The check counts the area of every instance, SRAMs and taps included, against
+the core. The merged netlist adds the patch's cells, about 376 um2 at
+synthesis (342 um2 for the first version of the patch, Signature-match ECO,
+and 34.2 um2 more for the present module), and the scan swap of its 643 new
+flops, 0.0729 um2 each (SDFHx1 against DFFHQNx1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and stage
+     - Area (um2)
+     - Use of the core
+     - Source
+   * - frozen, floorplan
+     - 6,309
+     - 52.0%
+     - rebuild of full-size at floorplan, the sum of 3,680.7 um2 of cells,
+       4,279 flops at 0.0729 um2, 2,247.2 um2 of SRAMs and 69.2 um2 of taps
+   * - frozen, routed
+     - 6,658
+     - 54.9%
+     - full-size
+   * - ECO, routed
+     - 7,236
+     - 59.7%
+     - eco-clocks, 4,919.6 um2 of cells with the same SRAMs and taps
+   * - merged, floorplan
+     - 6,732
+     - 55.5%
+     - derived, 6,309 + 376 + 643 x 0.0729
+   * - merged, routed
+     - about 7,120
+     - about 58.7%
+     - derived, release 1.0's growth of 349 um2 scaled by the standard-cell
+       area (4,416 against 3,993 um2)
+
+The outline script's own estimate, which adds 10% for the scan swap and
+counts 104 um2 of taps, gives 52.8% and 56.2% for the same two netlists at
+floorplan. The repair at 750 ps sizes and buffers more than at 833 ps, so the
+routed figure is a lower estimate, and about 59% is expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Window
+     - Derivation
+   * - floorplan, global placement
+     - 54 to 58%
+     - The lower bound lies above the frozen netlist's 52.0%, so a netlist
+       without the match logic fails. The upper bound leaves 2.5 points
+       (about 300 um2) above the merged netlist's 55.5% for RTL patches that
+       close timing.
+   * - detailed placement and later
+     - 54 to 61%
+     - Repair adds cells, so the merged netlist stays above 55.5%, and the
+       lower bound keeps 1.5 points for downsizing. The upper bound leaves
+       2.3 points (about 280 um2) over the 58.7% of release 1.0's growth for
+       the further repair at 750 ps, and lies above the ECO partition's
+       59.7% at 833 ps.
+
+Clock
+~~~~~
+
+The insertion cap stays 595 ps from the ``clk`` port to any flop or SRAM
+clock pin, because the queue manager balances against it as an absolute
+delay. At 750 ps that is 79% of the period, which moves no stage. The split
+of Insertion delay holds, 300 ps to the partition clock pins, 250 ps inside a
+partition and 45 ps of margin, and the SRAM clock pins are still clocked
+about 50 ps early for the SRAM's hold time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (measured)
+     - Grade
+   * - insertion delay to every flop and SRAM clock pin
+     - 134.4 to 424.6 ps over 22,066 pins (eco-clocks)
+     - at most 595 ps
+   * - partition registers from its ``clk`` port, at SS
+     - 206.3 to 285.5 ps, mean 251.5 ps (eco-clocks)
+     - 250 ps share of the cap
+   * - port-register skew from the mean (5% of the period)
+     - partition 12.3 ps (full-size), ECO partition 39.3 ps (eco-clocks),
+       top 31.7 ps (route-clean), against 41.65 ps
+     - at most 37.5 ps
+   * - clock-pin slew at TT
+     - ECO partition 58.2 ps (eco-clocks), top 36.6 ps (route-clean)
+     - at most 60 ps
+
+In the ECO partition the match module's registers hang on a subtree of their
+own, and its twins of the access registers, which capture the ``cfg_*``
+inputs and count as port registers, were clocked 39.3 ps before the mean. That
+fails the grade's 37.5 ps bar, so the grade builds one clock tree for the
+whole partition, with the match module's registers and clock gates as
+ordinary sinks balanced to the same mean as the frozen ones. The top's port
+registers, within 31.7 ps in release 1.0, keep 5.8 ps inside the new bar.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the frequency, by 1.111, and the SRAM estimate of
+2.5 mW becomes 2.78 mW. Leakage stays negligible. The partition's leakage was
+16 uW of 54.7 mW at the default activity (the rebuild's power report of the
+final stage), and the kit's typical views give an SLVT cell about ten times
+the leakage of its LVT cell, 8 to 24 nW for the cells of these paths, so even
+the full SLVT share of 12,196 cells adds at most about 0.3 mW. Static drop is
+linear in current on a fixed grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 ECO at 1.2 GHz (eco-clocks, estimates)
+     - Grade at 1.333 GHz (derived, estimates)
+     - Share
+   * - SRAM power, each
+     - 2.5 mW
+     - 2.78 mW
+     -
+   * - partition power, of which SRAMs
+     - 38.78 mW, 20.05 mW
+     - 43.05 mW, 22.24 mW
+     -
+   * - partition power density over the outline
+     - 3.06 W/mm2
+     - 3.40 W/mm2
+     -
+   * - partition drop, VSS and VDD
+     - 0.38%, 0.24%
+     - 0.42%, 0.27%
+     - 0.5%
+   * - top power, partitions included
+     - 162.9 mW (7.8 mW in the top's own logic)
+     - 180.9 mW
+     -
+   * - top drop, VSS and VDD
+     - 2.18%, 1.47%
+     - 2.42%, 1.64%
+     - 2.5%
+
+The partition keeps its grid (Power), with 0.08 points of its share left. The
+top's grid is re-derived for the higher current before the first routed run.
+With release 1.0's grid, straps and bumps unchanged (*Integration notes*,
+Power and bumps), VSS reaches 2.42%, 16.9 mV of the 17.5 mV share. It would
+reach 2.5% at 187.0 mW, about 6 mW above the derived power, which is less
+than the uncertainty of an estimate resting on the SRAM's typical-only view.
+The existing grid therefore suffices on the derivation, and it is kept for the
+first routed run, whose sign-off IR run decides. VSS has the larger drop and
+the fewer feeds, since each of its 35 pads feeds one M9 strap at four points
+(140 feed points), where each of the 48 VDD pads feeds two (384). The bump
+plan is part of the kept footprint, so a change of the top's grid must leave
+the bump positions as they are.
+
+Figures left to the grade's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's runs measure what is derived here: the slack of the merged
+partition and its SLVT share in cells, the match compare's slack, the top's
+spine hops and its SLVT share, each scan chain's port-to-pin delay t and the
+scan budgets set from it, the utilization at each stage against the window,
+the port-register skew of the one tree, and the power and drop at both
+levels.

@@ -217,3 +217,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 0
      - layouts byte for byte the signed ones
+   * - budget-750 (``g1333.rst``)
+     - sfb_part
+     - timing of release 1.0's final database (a rebuild) at 750 ps, threshold swaps in the session only
+     - -62.1 (+2.0 after the swaps)
+     - -13,195.3 (0 after the swaps)
+     - +11.2 (+10.0 after the swaps)
+     - not run
+     - not run
+     - 4,654 LVT and 947 SLVT swaps

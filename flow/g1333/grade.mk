@@ -263,3 +263,21 @@ g1333:
 release-g1333: final-part-g1333 views-part-g1333 final-top-g1333 $(G_PART)/synth.v $(G_TOP)/synth.v $(SRAM_POWER_VIEW)
 	signoff run signoff/sfb_part_g1333.toml --release -j 8
 	signoff run signoff/sfb_top_g1333.toml --release -j 8
+
+# 750 ps budget of release 1.0's partition, with threshold swaps in the session only. It reads a
+# finished partition and builds nothing, so a missing database fails here instead of being built.
+BUDGET_BUILD ?= $(PART)
+BUDGET_SDC ?= flow/sfb_part_g1333/func.sdc
+BUDGET_LOG := $(G_PART)/logs/budget.log
+
+.PHONY: budget-g1333
+
+budget-g1333:
+	@for file in $(BUDGET_BUILD)/final.odb $(BUDGET_BUILD)/final.spef $(BUDGET_SDC); do \
+	  if [ ! -f $$file ]; then echo "budget-g1333: $$file is missing (release 1.0's partition is built by make final-part)"; \
+	    exit 1; fi; \
+	done
+	@mkdir -p $(dir $(BUDGET_LOG))
+	$(call run,$(BUDGET_LOG),env BUDGET_BUILD=$(BUDGET_BUILD) BUDGET_SDC=$(BUDGET_SDC) openroad -no_init -threads 2 \
+	  -exit flow/g1333/budget.tcl)
+	@grep "^budget:" $(BUDGET_LOG)

@@ -1,0 +1,100 @@
+Speed grade 1.333 GHz
+=====================
+
+Run budget-750: release 1.0's partition at 750 ps
+-------------------------------------------------
+
+Release 1.0's partition was timed against the grade's constraints
+(``flow/sfb_part_g1333/func.sdc``, 750 ps) to size the work that the grade
+needs. The partition was a rebuild of release 1.0 from synthesis through the
+final stage, made in a worktree at commit 5081878 with its build folder in
+/var/cache/sfb_r10. Release 1.0's flow files there are unchanged since commit
+0fa639a, and the rebuild's final stage gave the slack of run *full-size*
+(+20.9 ps of setup at SS, +11.2 ps of hold at FF).
+
+The run was ``make budget-g1333`` with
+``BUDGET_BUILD=/var/cache/sfb_r10/sfb_part``, in the working checkout at
+commit f9c5e18 with ``flow/g1333/budget.tcl`` and its target as committed with
+this record. The script reads the final database and extraction at SS and FF
+with the SLVT cells beside release 1.0's RVT and LVT, at two threads, and took
+7 min. It groups the failing endpoints at SS by their registers: ``rmw`` the
+P6 registers of the read-modify-write loop, ``hash`` the hash, ``gather`` the
+P7 registers of the minimum gather, ``bucket`` the token bucket and the paths
+that start in it, ``cfg_read`` the register block, ``pipe`` the other bin
+pipeline registers and ``other`` the rest, here two clock gate enables from
+the register block and control.
+
+It then swaps, in the session only, every RVT cell with a negative slack at
+its output to its LVT twin, in rounds until none is left, and then every such
+LVT cell to its SLVT twin. Clock gates and clock tree cells are left as they
+are. A swapped cell counts to the group of the worst path at SS through its
+output at the start of its round, and to ``none`` when that path does not
+fail. The RVT step left the read-modify-write loop 41.3 ps short and the
+bucket 24.4 ps, and the SLVT step closed both.
+
+.. code-block:: text
+
+   budget: /var/cache/sfb_r10/sfb_part/final.odb against flow/sfb_part_g1333/func.sdc, clk period 750 ps
+   budget: 31328 logic cells
+   budget: as built: setup wns -62.1 ps, tns -13195.3 ps, 505 failing endpoints (hash 64 at -62.1 ps, rmw 380 at -61.5 ps, bucket 15 at -40.9 ps, gather 30 at -39.8 ps, other 2 at -25.8 ps, cfg_read 2 at -18.4 ps, pipe 12 at -10.7 ps)
+   budget: as built: hold at FF +11.2 ps, g_level[0].g_set[0].u_pipe.h3_data[1]_reg/QN -> g_level[0].g_set[0].u_pipe.p5_high_select_to_p[2]_reg/SI
+   budget: hash: 64 failing, worst -62.1 ps over 10 cells, u_hash.signature[30]_reg/QN -> u_hash.g_set[1].g_level[0].bin_index[3]_reg/D
+   budget: hash worst path: 739.0 ps from the launching clock pin, cells L 73.0 ps, R 666.1 ps
+   budget: rmw: 380 failing, worst -61.5 ps over 14 cells, g_level[1].g_set[1].u_pipe.p5_high_select_to_qf[0]_reg/QN -> g_level[1].g_set[1].u_pipe.p6_data[47]_reg/D
+   budget: rmw worst path: 738.1 ps from the launching clock pin, cells L 360.8 ps, R 377.3 ps
+   budget: bucket: 15 failing, worst -40.9 ps over 22 cells, u_bucket.tokens[0]_reg/QN -> u_bucket.tokens[6]_reg/D
+   budget: gather: 30 failing, worst -39.8 ps over 19 cells, u_decide.stage_generation[6]_reg/QN -> u_decide.p7_row0[0]_reg/D
+   budget: other: 2 failing, worst -25.8 ps over 14 cells, u_control.tick_count[0]_reg/QN -> _48497_/ENA
+   budget: cfg_read: 2 failing, worst -18.4 ps over 9 cells, u_regs.access_addr[7]_reg/QN -> u_regs.cfg_rdata[4]_reg/D
+   budget: pipe: 12 failing, worst -10.7 ps over 7 cells, g_level[3].g_set[0].u_pipe.p4_tag_reg/QN -> g_level[0].g_set[0].u_pipe.p5_high_select_to_other[3]_reg/D
+   budget: sram read: worst +159.2 ps, g_level[3].g_set[0].u_pipe.u_ram.u_macro/rdata_out[63] -> g_level[3].g_set[0].u_pipe.p5_data[34]_reg/D
+   budget: inputs events: worst +275.1 ps, ev_signature[63] -> u_hash.signature[63]_reg/D
+   budget: inputs cfg_in: worst +229.3 ps, cfg_addr[7] -> u_regs.access_addr[7]_reg/D
+   budget: inputs scan_in: worst +63.6 ps, scan_in[2] -> u_hash.signature[56]_reg/SI
+   budget: outputs verdicts: worst +278.1 ps, u_control.scrub_walking_reg/QN -> rehash_busy
+   budget: outputs cfg_rdata: worst +257.8 ps, u_regs.cfg_rdata[2]_reg/QN -> cfg_rdata[2]
+   budget: outputs scan_out: worst +25.3 ps, u_hash.g_set[0].g_level[0].key[39]_reg/QN -> scan_out[3]
+   budget: R to L round 1, 4646 cells: setup wns -41.3 ps, tns -1923.6 ps, 158 failing endpoints (rmw 145 at -41.3 ps, bucket 13 at -24.6 ps)
+   budget: R to L round 2, 8 cells: setup wns -41.3 ps, tns -1921.0 ps, 159 failing endpoints (rmw 146 at -41.3 ps, bucket 13 at -24.4 ps)
+   budget: L to SL round 1, 947 cells: setup wns +2.0 ps, tns 0.0 ps, 0 failing endpoints
+   budget: after the swaps: hold at FF +10.0 ps, g_level[3].g_set[0].u_pipe.p5_high_select_to_p[0]_reg/QN -> g_level[3].g_set[0].u_pipe.h1_data[1]_reg/SI
+   budget: 947 SLVT cells of 31328 (3.0%)
+   budget: group     failing   worst ps   to L  to SL
+   budget: bucket         15      -40.9     57     55
+   budget: cfg_read        2      -18.4     14      0
+   budget: gather         30      -39.8    127      0
+   budget: hash           64      -62.1   2360      0
+   budget: none            0                45      2
+   budget: other           2      -25.8     10      0
+   budget: pipe           12      -10.7     11      0
+   budget: rmw           380      -61.5   2030    890
+   budget: total         505      -62.1   4654    947
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As built
+     - After the swaps
+   * - setup WNS and TNS, SS
+     - -62.1 ps, -13,195.3 ps
+     - +2.0 ps, 0
+   * - failing setup endpoints, SS
+     - 505
+     - 0
+   * - hold WNS, FF
+     - +11.2 ps
+     - +10.0 ps
+   * - LVT and SLVT swaps
+     -
+     - 4,654 and 947 (3.0% of 31,328 cells)
+
+The worst hold path after the swaps is a scan link in a bin pipeline. The
+SRAM read figure rests on the SRAM's typical-only view and is an estimate. The
+45 LVT and 2 SLVT swaps counted to ``none`` had a negative slack at their
+output but no failing path through it at SS.
+
+Not checked in this run: the swaps were not written to a database, so they
+were not legalized, routed or signed off, and setup at FF was not reported.
+The partition has no match logic, so the match compare was not timed, and the
+top was not timed at 750 ps.
