@@ -726,16 +726,16 @@ grade's budgets.
      - +257.8
    * - ``scan_in``
      - func
-     - 450, 0
+     - 500, 0
      -
      - 250
-     - +63.6 (``scan_in[2]``)
+     - +63.6 (``scan_in[2]``) against 450 ps, +13.6 against 500 ps
    * - ``scan_out``
      - func
      -
-     - 450, 0
+     - 500, 0
      - 250
-     - +25.3 (``scan_out[3]``)
+     - +25.3 (``scan_out[3]``) against 450 ps, -24.7 against 500 ps
    * - every port
      - shift (10 ns)
      - 3,000, 0
@@ -760,16 +760,14 @@ only its side of the pin (design review of the speed grade, G2). The
 partition's scan pins are therefore budgeted at 225 ps plus t, which holds p
 to 500 - t.
 
-No port-to-pin delay has been measured on the grade's top yet. In release
-1.0's partition p is 211.4 ps on ``scan_in[2]`` (750 - 25 - 450 - 63.6, run
-*budget-750*), so t on that chain was at most 540.5 - 211.4 = 329.1 ps, less where the top's slew
-at the pin lengthens p. The constraints take t as 225 ps (the 450 ps in the
-table), which holds only if the grade's top reaches every partition scan pin
-within 225 ps, about 104 ps faster than release 1.0's worst chain. With
-release 1.0's wire the budget becomes 554 ps and p must fall to 171 ps, 40 ps
-below release 1.0's ``scan_in[2]``. The measured t of each chain comes from
-the grade's top runs, the scan budgets are set from it, and flat timing of
-both levels in both modes judges the result.
+In release 1.0's partition p is 211.4 ps on ``scan_in[2]`` (750 - 25 - 450 -
+63.6, run *budget-750*), so t on that chain was at most 540.5 - 211.4 = 329.1
+ps. On the grade's first top, after its clock tree (run *grade-first*), t
+measured 271.5 ps from ``scan_in[6]`` to ``u_part1/scan_in[2]`` and 265.4 ps
+from ``u_part1/scan_out[2]`` to ``scan_out[6]``, the north chains being the
+longest. The scan pins are budgeted at 225 + 275 = 500 ps in both directions,
+which holds p to 225 ps, and flat timing of both levels in both modes judges
+the result.
 
 Utilization
 ~~~~~~~~~~~

@@ -36,13 +36,13 @@ modes = ["func"]
 input_ns = [0.0, 0.270]
 output_ns = [0.0, 0.270]
 
-# The scan pins take the top's 225 ps outside plus its port-to-pin wire, about 225 ps more,
-# because a chain reaches a north partition across the top with no top flop between.
+# The scan pins take the top's 225 ps outside plus its port-to-pin wire, 275 ps more, because
+# a chain reaches a north partition across the top with no top flop between.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["*"]

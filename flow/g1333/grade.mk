@@ -9,7 +9,7 @@
 G_PART := build/sfb_part_g1333
 G_THREADS ?= 8
 G_OPENROAD := openroad -no_init -threads $(G_THREADS) -exit
-G_RUN := flow/g1333/run.tcl flow/g1333/overlay.tcl
+G_RUN := flow/g1333/run.tcl flow/g1333/overlay.tcl flow/g1333/slvt.tcl
 # The ECO's patched copy (its rules follow this file's inclusion, so its names are spelt out here).
 G_SRC := build/eco/src
 G_PART_RTL := $(addprefix $(G_SRC)/,$(subst rtl/sfb_decide.sv,rtl/sfb_decide.sv rtl/sfb_match.sv,$(PART_RTL)))

@@ -46,12 +46,12 @@ set_input_delay {*}$outside -min 0 $config_inputs
 set_output_delay {*}$outside -max 270 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports cfg_rdata*]
 
-# scan data, net of the top's wire (design review G2)
-# The top's scan ports take 30% of the period (225 ps) outside, and a chain crosses up to about
-# 233 um of top wire to a north partition with no top flop between. The partition's scan pins are
-# budgeted with that wire counted outside: 225 ps plus the top's port-to-pin delay, about 225 ps,
-# so that each chain's first and last flops stand beside the pins.
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+# scan data, net of the top's wire (design review, G2)
+# A chain crosses up to about 233 um of top wire between a top scan port, which takes 225 ps
+# outside, and a north partition's pin, with no top flop between. The top's port-to-pin delay
+# on that wire measured 265 to 272 ps at SS on the grade's top after its clock tree, so the scan
+# pins are budgeted at 225 + 275 ps, and each chain's first and last flops stand beside the pins.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -33,6 +33,7 @@ if {[info commands yosys] ne ""} {
 } else {
   set vt_tags {L R SL}
   lappend dont_use $slvt_cells
+  source flow/g1333/slvt.tcl
 }
 
 # The hash keeps its own copy of the event signature, which the match logic also registers, so that
