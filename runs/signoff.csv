@@ -27,6 +27,20 @@ sfb_part_eco,setup_slack_ns,0.012133
 sfb_part_eco,synth_cells,30297
 sfb_part_eco,timed_endpoints,21434
 sfb_part_eco,wire_length_um,254828
+sfb_part_g1333,bench_events_per_ns,5.333
+sfb_part_g1333,bench_latency_cycles,12
+sfb_part_g1333,cell_area_um2,4778.58
+sfb_part_g1333,core_area_um2,12126.8
+sfb_part_g1333,die_area_um2,12664.3
+sfb_part_g1333,excepted_endpoints,0
+sfb_part_g1333,exceptions,2
+sfb_part_g1333,hold_slack_ns,0.006959
+sfb_part_g1333,period_ns,0.75
+sfb_part_g1333,power_mw,41.932
+sfb_part_g1333,setup_slack_ns,0.021651
+sfb_part_g1333,synth_cells,30181
+sfb_part_g1333,timed_endpoints,21034
+sfb_part_g1333,wire_length_um,218500
 sfb_top,bench_events_per_ns,4.802
 sfb_top,bench_latency_cycles,12
 sfb_top,cell_area_um2,2143.96
