@@ -198,3 +198,104 @@ is watched from the first placement. The epoch bit across two retirements,
 swaps with events in flight and during a scrub, the freeze-stamp wrap, the
 SRAM clear after reset, the draw and bucket at their limits, and 3 and 6
 levels were worked through without a fault being shown.
+
+Speed grade 1.333 GHz
+---------------------
+
+The plan's section for the 1.333 GHz grade was reviewed twice. The first
+review recomputed the budgets at 750 ps from release 1.0's measured figures
+and found G1 and G2. The second was made by a reviewer who had not read the
+plan before, given the requirements, the plan with its grade section, the
+grade's limits and constraints and release 1.0's records. It found G3 to G7
+and held the answer to G1 sound. Its arithmetic checks of the slack table,
+the port budgets, the utilization, the SLVT shares and the power scaling
+found no error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The kept core is 12,127 um2. The merged netlist fills 56.2% of it at
+       floorplan and about 59% after routing, while the floorplan check holds
+       51 to 55% and 58%. Sized again at 53%, the outline and die would be
+       about 13,400 and 59,300 um2, over both ceilings.
+     - high
+     - The grade keeps release 1.0's outline, and its floorplan check holds
+       the window that the plan derives from the merged netlist, 54 to 58% at
+       floorplan and 54 to 61% from placement on.
+     - The grade's floorplan check on its placed partition, and its damaged
+       input ``floorplan_cells_added`` (63.9%, fails).
+   * - G2
+     - Release 1.0's worst flat path runs from ``scan_in[14]`` across about
+       233 um of top wire to ``u_part3/scan_in[2]`` and took 540.5 ps. At 750
+       ps with 225 ps outside, 500 ps are left, so it fails by about 40 ps
+       while each level alone passes.
+     - medium
+     - The partition's scan pins are budgeted net of the top's port-to-pin
+       delay, so that each chain's first and last flops stand beside the
+       pins.
+     - Flat timing of the grade at SS and FF in both modes, and the scan
+       shift simulation through every chain of both levels.
+   * - G3
+     - The scan budget of 450 ps assumed the top reaches each partition scan
+       pin in 225 ps. The only figure, from release 1.0, allowed up to 329 ps,
+       and the grade's first top measured 271.5 ps (``scan_in[6]`` to
+       ``u_part1/scan_in[2]``) after its clock tree, where those paths stood
+       at -0.6 to +0.1 ps. The top's own sign-off sees this path through the
+       partition's timing view, not only flat timing.
+     - medium
+     - The scan pins take 225 + 275 = 500 ps outside in both directions, from
+       the measured delay of the north chains.
+     - The top's sign-off slack and flat timing of the grade, both listing
+       the partition scan pins, and the scan shift simulation.
+   * - G4
+     - The top's VSS drop is derived at 2.42% of its 2.5% share, which leaves
+       about 6 mW of power. The derivation scales release 1.0's power, which
+       had more RVT cells and fewer hold buffers than the grade's LVT
+       synthesis gives. The plan also called the grid both re-derived and
+       kept.
+     - medium
+     - The top keeps release 1.0's grid and bump plan, on the derivation, and
+       the sign-off IR run of the grade's top decides. The plan says so once.
+     - The grade top's sign-off IR and power checks, against the derived
+       180.9 mW and 2.42%.
+   * - G5
+     - The rehash interval, the freeze tick and the bucket interval count
+       cycles, so the same register values give 11% less time at 1.333 GHz,
+       and the specification still gave its figures at 1.2 GHz only. The
+       rehash interval must exceed a packet's longest stay, which is a time.
+     - medium
+     - The interface specification gives the grade's clock, the scaled
+       register values that keep release 1.0's times, the rehash rule in
+       cycles, the scrub at 595 Mpps and the reset length in clk periods.
+     - Specification text, and the grade's bench runs at 750 ps
+       (``test=standing``, ``test=rehash_stall``), which program these
+       registers in cycles.
+   * - G6
+     - The read-modify-write loop's LVT step gained 20.2 ps, against the 72
+       to 94 ps that 377 ps of RVT delay and a 19 to 25% gain would give,
+       so the SLVT count rested on the timing run alone.
+     - low
+     - The budget run prints the worst path's delay in LVT and RVT cells, and
+       the plan takes the cell counts from it.
+     - Run *budget-750* (``make budget-g1333``).
+   * - G7
+     - The verdict outputs' slack was taken from the first pass at L = 3,
+       and the match compare's from an estimate, where L = 4 layouts exist.
+     - low
+     - The grade's own sign-off runs measure both.
+     - The sign-off slack of the grade's partition and top.
+
+The second review also left risks that are not faults: the statistics read
+round trip across the top (about 250 um), the configuration bus and the
+partition reset from the north band to the south partitions, hold buffers from
+the LVT synthesis, the port-register skew bar of 37.5 ps on the top's port
+registers (31.7 ps in release 1.0), the clock slew of one tree with the match
+module's sinks, the partition's drop at row ends, and the shorter resolution
+time of the synchronizers, which lose about 83 ps of each period.

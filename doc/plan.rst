@@ -923,17 +923,17 @@ linear in current on a fixed grid.
      - 2.5%
 
 The partition keeps its grid (Power), with 0.08 points of its share left. The
-top's grid is re-derived for the higher current before the first routed run.
-With release 1.0's grid, straps and bumps unchanged (*Integration notes*,
-Power and bumps), VSS reaches 2.42%, 16.9 mV of the 17.5 mV share. It would
-reach 2.5% at 187.0 mW, about 6 mW above the derived power, which is less
-than the uncertainty of an estimate resting on the SRAM's typical-only view.
-The existing grid therefore suffices on the derivation, and it is kept for the
-first routed run, whose sign-off IR run decides. VSS has the larger drop and
-the fewer feeds, since each of its 35 pads feeds one M9 strap at four points
-(140 feed points), where each of the 48 VDD pads feeds two (384). The bump
-plan is part of the kept footprint, so a change of the top's grid must leave
-the bump positions as they are.
+top's grid is derived again here for the higher current. With release 1.0's
+grid, straps and bumps (*Integration notes*, Power and bumps), VSS reaches
+2.42%, 16.9 mV of the 17.5 mV share, and would reach 2.5% at 187.0 mW, about
+6 mW above the derived power. That is less than the uncertainty of an estimate
+resting on the SRAM's typical-only view, and the LVT synthesis and its hold
+buffers are not in it, so the grade keeps release 1.0's grid and the sign-off
+IR run of its top decides. VSS has the larger drop and the fewer feeds, since
+each of its 35 pads feeds one M9 strap at four points (140 feed points), where
+each of the 48 VDD pads feeds two (384). The bump plan is part of the kept
+footprint, so a change of the top's grid must leave the bump positions as they
+are.
 
 Figures left to the grade's runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
