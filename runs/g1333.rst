@@ -98,3 +98,82 @@ Not checked in this run: the swaps were not written to a database, so they
 were not legalized, routed or signed off, and setup at FF was not reported.
 The partition has no match logic, so the match compare was not timed, and the
 top was not timed at 750 ps.
+
+
+Run grade-first: the grade's first partition and top
+----------------------------------------------------
+
+The grade's partition was built from the patched sources in the working build
+folder through every stage, at eight threads, with the flow files of commit
+1f68289 as far as placement and of commit 0e0ffa6 from the clock tree on (the
+later commits changed no file that those stages read). The first synthesis
+used release 1.0's script unchanged and mapped 20,892 of 29,838 cells to RVT.
+Its placement missed by 76.3 ps on the read-modify-write loop, with 11.2 ns of
+total negative slack, and the hash trees started at the match module's
+signature register, which synthesis had merged with the hash's own. The grade's
+setup then mapped synthesis to LVT alone and kept the hash's signature
+register, and the same placement missed by 14.0 ps (162 ps in total).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - SLVT cells
+     - Note
+   * - placement, RVT and LVT synthesis
+     - -76.3
+     - -11,201.8
+     - 0
+     - ideal clocks, before timing repair
+   * - placement, LVT synthesis
+     - -14.0
+     - -162.2
+     - 0
+     - ideal clocks, before timing repair
+   * - clock tree and repair
+     - +10.9
+     - 0
+     - 163
+     - 2,105 hold buffers
+   * - global route and repair
+     - +19.6
+     - 0
+     - 411 (1.2%)
+     - no overflow, 217 more hold buffers
+   * - final, extracted
+     - +21.7
+     - 0
+     - 411
+     - hold +7.0 ps at FF; the timing ECO swapped nothing
+
+The router ended with no violation after its passes. The sign-off run with
+``--record`` ended SIGNOFF PASS, 28 checks passed, and wrote the grade
+partition's rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: synth_cells=30181 die_area_um2=12664 cell_area_um2=4778.6 power_mw=41.932 period_ns=0.75 setup_slack_ns=0.021651 hold_slack_ns=0.006959
+   SIGNOFF PASS sfb_part_g1333: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its clock figures were 258.6 ps of mean latency at SS, 20.1 ps of
+port-register skew against 37.5 ps and 46.9 ps of clock slew, in one tree for
+the whole partition. The drop was 0.28% and the power 41.93 mW at the workload,
+both estimates. The design's own bench caught 29 of 30 mutants: survivor 23,
+bit 5 of level 0 set 0's probability stuck at 1 in the gather's set select
+(``sfb_decide.sv`` line 93), is a listed miss, since the bench is locked at
+release 1.0's content in this job.
+
+The top was then built over this partition at its own thread counts. After
+its clock tree its worst paths were the north partitions' scan chains, from
+-0.6 ps (``u_part1/scan_out[2]`` to ``scan_out[6]``) to +8.1 ps. The top's
+wire from ``scan_in[6]`` to ``u_part1/scan_in[2]`` took 271.5 ps, and from
+``u_part1/scan_out[2]`` to ``scan_out[6]`` 265.4 ps, against the 225 ps that
+the partition's scan budget of 450 ps assumed. Commit 05142dc budgets the scan
+pins at 500 ps from these figures (design review, G3), so the clean build of
+the grade runs with the changed budget.

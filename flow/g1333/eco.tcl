@@ -55,10 +55,22 @@ proc swap_to {inst twin} {
 }
 
 # setup swaps
+# After swapMaster, find_timing_paths -slack_max returned no endpoint while sorted paths were
+# still under the margin (a top's round 2 stopped at +0.3 ps), so the sorted paths are filtered here.
+proc ends_under {margin} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+    -sort_by_slack] {
+    if {[sta::time_sta_ui [$end slack]] < $margin} {
+      lappend found $end
+    }
+  }
+  return $found
+}
+
 set setup_margin 10
 for {set round 1} {$round <= 6} {incr round} {
-  set ends [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] \
-    -group_path_count 500 -endpoint_path_count 1]
+  set ends [ends_under $setup_margin]
   if {![llength $ends]} {
     break
   }
