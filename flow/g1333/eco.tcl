@@ -54,6 +54,72 @@ proc swap_to {inst twin} {
   lappend ::swaps [list [$inst getName] [$twin getName]]
 }
 
+# port-register clock skew
+# A port register's clock must arrive within 5% of the period of the port registers' mean at SS.
+# The leaf buffer of a register that is early by more than the bar less a margin takes its RVT
+# twin, and that of a late one its SLVT twin, which moves its loads by some 5 to 10 ps on the same
+# layout. This runs ahead of the setup swaps, which then see the moved clocks. The fabric's ports
+# and the asynchronous resets are left out, since their registers are on hclk or are synchronizers.
+source flow/lib/clock.tcl
+proc port_register_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![string match {scan_*} [get_full_name $port]] && ![regexp {^(ahb_|hresetn|rst_n)} [get_full_name $port]]} {
+      lappend [expr {[get_property $port direction] eq "output" ? "outputs" : "inputs"}] $port
+    }
+  }
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -from $inputs -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    lappend cells [get_full_name [[$end pin] instance]]
+  }
+  foreach end [find_timing_paths -path_delay max -scenes slow -to $outputs -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    lappend cells [get_full_name [[[[$end path] start_path] pin] instance]]
+  }
+  set pins {}
+  foreach name [lsort -unique $cells] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set period [get_property [get_clocks clk] period]
+set skew_bar [expr {0.05 * $period}]
+set skew_margin 4.0
+set port_pins [port_register_pins]
+for {set round 1} {$round <= 2 && [llength $port_pins]} {incr round} {
+  set arrivals [lmap pin $port_pins {rise_arrival $pin slow}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set swapped 0
+  set apart 0.0
+  foreach pin $port_pins arrival $arrivals {
+    set apart [expr {max($apart, abs($arrival - $mean))}]
+    if {abs($arrival - $mean) <= $skew_bar - $skew_margin} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects $net -filter "direction==output"] 0] instance]]
+    set name [[$driver getMaster] getName]
+    set twin_name [regsub {_L$} $name [expr {$arrival < $mean ? "_R" : "_SL"}]]
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin_name eq $name || $twin eq "NULL"} {
+      continue
+    }
+    swap_to $driver $twin
+    incr swapped
+  }
+  puts [format "eco: skew round %d, %d port registers within %.1f ps of their mean %.1f ps (bar %.1f), %d leaf buffers swapped" \
+    $round [llength $port_pins] $apart $mean $skew_bar $swapped]
+  if {!$swapped} {
+    break
+  }
+}
+
 # setup swaps
 # After swapMaster, find_timing_paths -slack_max returned no endpoint while sorted paths were
 # still under the margin (a top's round 2 stopped at +0.3 ps), so the sorted paths are filtered here.
