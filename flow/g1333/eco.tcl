@@ -1,7 +1,9 @@
 source flow/lib/flow.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set ::clock_tree_built 1
-load_stage route flow/$design/func.sdc [expr {[info exists hardened_blocks] ? $hardened_blocks : {}}]
+# The top's swaps go onto its cleaned-up routing, so they are chosen on that layout.
+set eco_stage [expr {[file exists $build_dir/route_clean.odb] ? "route_clean" : "route"}]
+load_stage $eco_stage flow/$design/func.sdc [expr {[info exists hardened_blocks] ? $hardened_blocks : {}}]
 
 # parasitics of the routed layout
 # Extraction drops the router's patches from the database, so this session writes only the list
@@ -55,18 +57,31 @@ proc swap_to {inst twin} {
 }
 
 # port-register clock skew
-# A port register's clock must arrive within 5% of the period of the port registers' mean at SS.
-# The leaf buffer of a register that is early by more than the bar less a margin takes its RVT
-# twin, and that of a late one its SLVT twin, which moves its loads by some 5 to 10 ps on the same
-# layout. This runs ahead of the setup swaps, which then see the moved clocks. The fabric's ports
-# and the asynchronous resets are left out, since their registers are on hclk or are synchronizers.
+# Each register on a path from or to a port or a partition pin must be clocked within 5% of the
+# period of the mean arrival of all the clock's registers at SS. The leaf buffer of a register
+# that is early by more than the bar less a margin takes its RVT twin, and that of a late one its
+# SLVT twin, which moves its loads by some 5 to 10 ps on the same layout. This runs ahead of the
+# setup swaps, which then see the moved clocks. Scan ports, the fabric's ports and the asynchronous
+# resets are left out, since their registers shift, run on hclk or synchronize.
 source flow/lib/clock.tcl
 proc port_register_pins {} {
   set inputs {}
   set outputs {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {![string match {scan_*} [get_full_name $port]] && ![regexp {^(ahb_|hresetn|rst_n)} [get_full_name $port]]} {
+    if {![regexp {^(scan_|ahb_|hresetn|rst_n)} [get_full_name $port]]} {
       lappend [expr {[get_property $port direction] eq "output" ? "outputs" : "inputs"}] $port
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists ::hardened_blocks] || [[$inst getMaster] getName] ni $::hardened_blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || [regexp {^(clk|scan_|VDD|VSS)} $name]} {
+        continue
+      }
+      lappend [expr {[$iterm isOutputSignal] ? "inputs" : "outputs"}] [get_pins [$inst getName]/$name]
     }
   }
   set cells {}
@@ -75,13 +90,13 @@ proc port_register_pins {} {
     lappend cells [get_full_name [[$end pin] instance]]
   }
   foreach end [find_timing_paths -path_delay max -scenes slow -to $outputs -group_path_count 100000 \
-    -endpoint_path_count 1] {
+    -endpoint_path_count 20] {
     lappend cells [get_full_name [[[[$end path] start_path] pin] instance]]
   }
   set pins {}
   foreach name [lsort -unique $cells] {
     set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin]} {
+    if {[llength $pin] && ![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
       lappend pins $pin
     }
   }
@@ -93,11 +108,12 @@ set skew_bar [expr {0.05 * $period}]
 set skew_margin 4.0
 set port_pins [port_register_pins]
 for {set round 1} {$round <= 2 && [llength $port_pins]} {incr round} {
-  set arrivals [lmap pin $port_pins {rise_arrival $pin slow}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set mean [sta::time_sta_ui [dict get $clock_means slow]]
   set swapped 0
   set apart 0.0
-  foreach pin $port_pins arrival $arrivals {
+  foreach pin $port_pins {
+    set arrival [rise_arrival $pin slow]
     set apart [expr {max($apart, abs($arrival - $mean))}]
     if {abs($arrival - $mean) <= $skew_bar - $skew_margin} {
       continue
@@ -113,7 +129,7 @@ for {set round 1} {$round <= 2 && [llength $port_pins]} {incr round} {
     swap_to $driver $twin
     incr swapped
   }
-  puts [format "eco: skew round %d, %d port registers within %.1f ps of their mean %.1f ps (bar %.1f), %d leaf buffers swapped" \
+  puts [format "eco: skew round %d, %d port registers within %.1f ps of the mean %.1f ps (bar %.1f), %d leaf buffers swapped" \
     $round [llength $port_pins] $apart $mean $skew_bar $swapped]
   if {!$swapped} {
     break

@@ -192,8 +192,8 @@ $(G_TOP)/route_clean.stamp: $(G_TOP)/route.odb FORCE
 $(G_TOP)/route_clean.odb: $(G_TOP)/route_clean.stamp
 	$(call g_top_stage,$(G_TOP)/logs/route_clean.log,flow/sfb_top/route_clean.tcl)
 
-$(G_TOP)/eco.stamp: $(G_TOP)/route.odb FORCE
-	$(call stamp,$(G_TOP)/route.odb $(G_TOP_COMMON) flow/lib/eco.tcl $(wildcard flow/g1333/eco.tcl))
+$(G_TOP)/eco.stamp: $(G_TOP)/route_clean.odb FORCE
+	$(call stamp,$(G_TOP)/route_clean.odb $(G_TOP_COMMON) flow/lib/eco.tcl $(wildcard flow/g1333/eco.tcl))
 
 $(G_TOP)/eco_swaps.txt: $(G_TOP)/eco.stamp
 	$(call run,$(G_TOP)/logs/eco.log,env BLOCK=sfb_top_g1333 GRADE_SCRIPT=$(firstword $(wildcard flow/g1333/eco.tcl) \
