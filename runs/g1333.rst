@@ -177,3 +177,27 @@ wire from ``scan_in[6]`` to ``u_part1/scan_in[2]`` took 271.5 ps, and from
 the partition's scan budget of 450 ps assumed. Commit 05142dc budgets the scan
 pins at 500 ps from these figures (design review, G3), so the clean build of
 the grade runs with the changed budget.
+
+
+Release 1.0 after the grade's commits
+-------------------------------------
+
+Release 1.0's frozen partition and top were rebuilt from synthesis to their
+views in a worktree at commit 5081878, with a build folder of their own
+(/var/cache/sfb_r10). The worktree was then moved to commit 0e0ffa6, which
+holds the grade's flow, constraints, configurations, checks and plan, and
+``make final-part views-part final-top views-top`` was run again. It printed
+nothing: no stamp changed and no stage ran, and the frozen ``final.def`` of
+both levels and the partition's slow view kept their MD5 sums. The grade's
+rules are included from ``flow/ci.mk``, and none of the grade's files lies
+under a folder or in a file that release 1.0's stamps hash, the Makefile
+among them. The ECO's stages were not built in that worktree, so the same
+was not shown for them, but their stamps hash the same release 1.0 files.
+
+In the same worktree at commit 0e0ffa6, ``make check-scan`` shifted release
+1.0's chains on the final databases for the first time:
+
+.. code-block:: text
+
+   scan_shift: 4 chains of sfb_part shift 1070 bits each
+   scan_shift: 20 chains of sfb_top shift 1070 bits each

@@ -281,3 +281,11 @@ budget-g1333:
 	$(call run,$(BUDGET_LOG),env BUDGET_BUILD=$(BUDGET_BUILD) BUDGET_SDC=$(BUDGET_SDC) openroad -no_init -threads 2 \
 	  -exit flow/g1333/budget.tcl)
 	@grep "^budget:" $(BUDGET_LOG)
+
+# layout pictures of both grade levels, from their GDS files as they stand
+.PHONY: pictures-g1333
+
+pictures-g1333:
+	@mkdir -p $(PICTURES)/logs
+	$(call picture,$(G_PART)/final.gds,$(PICTURES)/sfb_part_g1333_final.png)
+	$(call picture,$(G_TOP)/final.gds,$(PICTURES)/sfb_top_g1333_die.png)

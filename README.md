@@ -121,7 +121,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | static IR drop | 2.5% per rail at the top | 2.05% (VSS), 1.39% (VDD), estimates | route-clean, bbde476 |
 | power | | 154.0 mW at the workload, an estimate | route-clean, bbde476 |
 | coverage, mutants | 90% of lines and branches; 85% of mutants | 98.7% and 98.7%; 29 of 30 (96.7%; one more proved equivalent), 20 of 20 in control; the survivor is the hash relabelling listed under known weaknesses in the plan (before the `deep_standing` test: 28 of 30 in route-clean, bbde476) | bench run deep-standing (`--only design,bench,mutants,coverage`), 939e650 |
-| scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070; all 20 shift through (`make check-scan`) | route-clean, bbde476 |
+| scan chains | none longer than a partition chain | top chains 739, 739, 740 (clk) and 92 (hclk) flops; partition chains 1,069 to 1,070; all 20 shift through on the placed databases (`make check-scan` of that time; route-clean, bbde476), and again on the final databases of both levels (`make check-scan` now; a rebuild of release 1.0, run *Release 1.0 after the grade's commits* in `runs/g1333.rst`, 0e0ffa6) | route-clean, bbde476; g1333.rst, 0e0ffa6 |
 | SLVT share | at most 35% | 0 of 16,555 cells (0.0%) | route-clean (`make check-slvt`), bbde476 |
 
 ### Signature-match ECO
