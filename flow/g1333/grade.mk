@@ -123,7 +123,7 @@ $(G_PART)/views/sfb_part.lef $(G_PART)/views/sfb_part.v $(G_PART)/views/sfb_part
 
 # top
 G_TOP := build/sfb_top_g1333
-G_TOP_THREADS ?= 4
+G_TOP_THREADS ?= 10
 G_TOP_OPENROAD := openroad -no_init -threads $(G_TOP_THREADS) -exit
 G_TOP_RTL := $(G_PART_RTL) $(addprefix $(G_SRC)/,$(filter-out $(PART_RTL),$(TOP_RTL)))
 G_TOP_SETUP := flow/sfb_top/setup.tcl flow/sfb_top_g1333/setup.tcl

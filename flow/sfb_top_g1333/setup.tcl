@@ -20,3 +20,11 @@ if {[info commands yosys] ne ""} {
   lappend dont_use $slvt_cells
   source flow/g1333/slvt.tcl
 }
+
+# thread counts
+# The grade's top stages run at the count that its rules give openroad, in place of the counts that
+# release 1.0's scripts set, since the grade's partition is finished before its top starts.
+if {[info commands set_thread_count] ne "" && [info commands set_thread_count_release] eq ""} {
+  rename set_thread_count set_thread_count_release
+  proc set_thread_count {count} {}
+}
