@@ -201,3 +201,103 @@ In the same worktree at commit 0e0ffa6, ``make check-scan`` shifted release
 
    scan_shift: 4 chains of sfb_part shift 1070 bits each
    scan_shift: 20 chains of sfb_top shift 1070 bits each
+
+
+Run grade-first: the top, its sign-off and the checks
+-----------------------------------------------------
+
+The first top was built over the first partition (scan pins at 450 ps) with
+the flow files of commit 0e0ffa6, at release 1.0's pinned thread counts. Its
+timing ECO swapped 80 cells, and the final stage gave +0.4 ps of setup at SS
+and +13.6 ps of hold at FF. Its sign-off run ended SIGNOFF FAIL with 28 checks
+passed. IR drop was 2.36% against the top's 2.5% share and power 176.6 mW at
+the workload, both estimates, and DRC, LVS, routing and the bench passed.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail output_setup/func/SS: -0.002117 ns (at least 0), u_part3/scan_out[1] to scan_out[13]; 1 of 71 endpoints miss
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.037813 ns (at most 0.0375), u_spine.g_group[2].u_group.part_ev_signature[3]_reg/CLK at 0.3358, mean 0.3736; 1 of 295 port registers over
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL sfb_top_g1333 (not signed off): 28 passed; failed: slack, clocks, record
+
+Two faults of the timing ECO showed in its log. Its second round had found no
+endpoint under its 10 ps margin, though ten lay between +0.26 and +9.3 ps:
+after ``swapMaster``, ``find_timing_paths -slack_max`` returned nothing while
+the same search sorted by slack listed them (commit 5324d96 filters sorted
+paths). And it chose its swaps on the routed database before the top's
+clean-up stage reroutes 730 nets, while the final stage applies them after.
+The ECO now works on the cleaned-up routing and first swaps the leaf clock
+buffers of port registers that lie more than the bar less 4 ps from the mean
+of all ``clk`` registers (commit 2609c32). A first version measured the port
+registers against their own mean, and moved the early register but made five
+late ones fail (38.2 ps, ``u_spine.event_signature[255]``), because the bar
+counts from the mean of all registers. On this top's routed database the
+committed version swapped 22 leaf buffers and 198 cells for setup, and
+sign-off's slack and clocks checks then passed on it:
+
+.. code-block:: text
+
+   eco: skew round 1, 793 port registers within 80.2 ps of the mean 373.6 ps (bar 37.5), 21 leaf buffers swapped
+   eco: skew round 2, 793 port registers within 74.8 ps of the mean 374.2 ps (bar 37.5), 1 leaf buffers swapped
+   eco: round 1, 29 endpoints under 10 ps, 198 cells swapped, 198 SLVT
+   final.rpt: wns 10.4 ps, tns 0.0 ps
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PARTIAL sfb_top_g1333 (not signed off): 2 passed
+
+The ECO's own set of port registers is wider than sign-off's (it counts the
+registers on paths to and from partition pins, 793 against 295), so it swaps
+more leaf buffers than the bar needs. No full sign-off run followed these
+changes.
+
+The grade's checks were run by their commands on this first build: flat
+timing over the signed runs of both levels, the insertion delay, the SLVT
+share of both final databases and the scan shift of the partition.
+
+.. code-block:: text
+
+   flat: sfb_top func slow: setup wns 0.4 ps tns 0.0 ps, hold wns 26.5 ps tns 0.0 ps, output setup 32.8 ps (vd_ready), input hold 67.0 ps (ahb_hready)
+   flat: sfb_top func fast: setup wns 190.6 ps tns 0.0 ps, hold wns 7.0 ps tns 0.0 ps, output setup 190.6 ps (vd_ready), input hold 26.7 ps (ahb_haddr[7])
+   flat: sfb_top shift slow: setup wns 279.5 ps tns 0.0 ps, hold wns 26.5 ps tns 0.0 ps, output setup 6612.8 ps (vd_ready), input hold 67.0 ps (ahb_hready)
+   flat: sfb_top shift fast: setup wns 465.1 ps tns 0.0 ps, hold wns 7.0 ps tns 0.0 ps, output setup 6770.6 ps (vd_ready), input hold 26.7 ps (ahb_haddr[7])
+   insertion: 21962 clock pins from 142.4 to 453.1 ps, latest at u_part2/u_match.signature[123]_reg/CLK
+   slvt: 411 of 33761 cells (1.2%), 1.7% of their area, in build/sfb_part_g1333/final.odb
+   slvt: 198 of 16746 cells (1.2%), 1.4% of their area, in build/sfb_top_g1333/final.odb
+   scan_shift: 4 chains of sfb_part shift 1224 bits each
+
+The flat and insertion figures are those of the signed runs, before the
+ECO's changes at the top. The SLVT count of the top is that of its database
+after the changed ECO.
+
+Mutants of the grade's sign-off runs, each a listed miss, since the bench is
+locked at release 1.0's content in this job: at the partition, survivor 23,
+bit 5 of level 0 set 0's probability stuck at 1 in the gather's set select
+(``sfb_decide.sv`` line 93), and in control, by the design's bench alone, the
+swap request mutant that the partition bench catches; at the top, survivors 29
+(the hash relabelling, as on release 1.0's tops), 91 (bit 8 of the bucket
+depth stuck at 1 in the bucket's lowering, ``sfb_bucket.sv`` line 41, caught
+on release 1.0's ECO top at 833 ps) and 103 (the match read strobe, as on
+release 1.0's ECO top).
+
+
+Run grade-build: the grade from a clean checkout
+------------------------------------------------
+
+``make g1333`` was started in a fresh clone of commit 05142dc, with an empty
+build folder and an empty home folder (``env -i`` with ``PATH`` and
+``FLOW_HOME``). While its partition was in detailed routing, the clone was
+advanced to commit 5324d96 and then 3a6790f, whose only flow change was
+``flow/g1333/eco.tcl``, which no stage had yet read. The router then held 2
+violations from its 10th pass to past its 17th at one to six minutes a pass,
+so make was stopped, the clone advanced to commit 2609c32, which caps the
+passes at 16, and ``make g1333`` started again; the stages before routing were
+kept by their stamps. The clone was then advanced to commit 70e9839 (the top's
+thread count), and the partition's sign-off run and the top's stages were set
+to run side by side once the partition's views existed.
+
+The build had not finished when these records were written. Its partition
+stood at +20.1 ps after the clock tree and +14.8 ps at global route (403 SLVT
+cells), and the router's passes ended with 2 violations on one clock net,
+which its second pass was routing again.

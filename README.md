@@ -9,7 +9,9 @@ partition, `sfb_part`, with eight SRAMs in each partition and 32 on the die
 (four hash levels, L = 4). Registers are reached over AHB-Lite on an
 asynchronous 500 MHz fabric clock. The signature-match ECO adds eight
 programmable 64-bit matches to the partition master, as a patch to a copy of
-the frozen sources and a layout ECO of the signed partition.
+the frozen sources and a layout ECO of the signed partition. Release 1.1 is a
+1.333 GHz speed grade of the same function, footprint and pins, built anew
+from the patched sources (`sfb_part_g1333`, `sfb_top_g1333`).
 
 ![sfb_top routed, drawn from its GDS with the partitions' layouts in place](runs/sfb_top_die.png)
 
@@ -78,7 +80,28 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   release-build; their netlists, LEF, SDC and Liberty views equal the signed
   working build's byte for byte.
 
-`signoff/pending` is empty: no sign-off item is open at either level. The listed misses and known weaknesses stand in the table below and in `runs/closure.rst`.
+**Release 1.1, the 1.333 GHz speed grade, is not signed off and not made.** Its partition passed sign-off in the grade's first build (run grade-first, flow files of commit 0e0ffa6); the flow has changed since (scan pins at 500 ps, router passes capped, the timing ECO's skew and setup swaps), and the clean-checkout build of the present flow (`make g1333` in a fresh clone, commit 70e9839) had not finished when this was written. The top has not passed sign-off.
+
+- The grade's first partition (`sfb_part_g1333`, 750 ps) ended SIGNOFF PASS
+  with `--record`, 28 checks passed: setup +21.7 ps at SS, hold +7.0 ps at
+  FF, port-register skew 20.1 ps against 37.5 ps, clock slew 46.9 ps at TT,
+  411 SLVT cells (1.2%), IR 0.28% and 41.93 mW (estimates), on release 1.0's
+  outline at 58.5% utilization.
+- The grade's first top over it ended SIGNOFF FAIL, 28 checks passed: setup
+  missed by 2.1 ps on a scan output of a north partition, and one of 295 port
+  registers was 37.8 ps from the mean against 37.5 ps. IR (2.36% against
+  2.5%), DRC, LVS and routing passed. The partition's scan budget then moved
+  from 450 to 500 ps, from the top's measured wire, and the timing ECO now
+  swaps leaf clock buffers of port registers ahead of its setup swaps; on
+  that top's routed database this gave sign-off's slack and clocks checks a
+  pass (`--only clocks,slack`), but no full sign-off run followed.
+- The project's checks on that first build: flat timing clean (func setup
+  +0.4 ps at SS, hold +7.0 ps at FF), insertion 142.4 to 453.1 ps, SLVT 1.2%
+  at both levels, the four partition chains shift 1,224 bits each.
+- Release 1.0 is unchanged: rebuilt and made again after the grade's
+  commits, it ran no stage (`runs/g1333.rst`).
+
+`signoff/pending` holds one row, for the grade's top. Release 1.0's levels have no open item. The listed misses and known weaknesses stand in the tables below, in `runs/closure.rst` and in `runs/g1333.rst`.
 
 ## Targets and results
 
@@ -153,6 +176,31 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | hand-off views | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels, frozen and ECO, from a clean checkout | built from a clean checkout: `make handoff` filled its four folders with nine views each; netlists, LEF, SDC and Liberty equal the signed ones byte for byte, GDS and SPEF differ only in time stamps | release-build (`make signoff` in a fresh clone), c4cf57f and ee496dc |
 | release 1.0 | `signoff run --release` at each level | made: SIGNOFF PASS with `--release` at the partition (30 checks passed, record among them) and at the top (32 checks passed); again from the clean checkout, SIGNOFF PASS at the partition (29 passed) and at the top (31 passed), the lock not applicable there | eco-clocks release runs (`make release`), 0fa639a; release-build, ee496dc |
 
+### Speed grade 1.333 GHz, release 1.1 (`sfb_part_g1333`, `sfb_top_g1333`)
+
+Figures of the grade's first build (run grade-first in `runs/g1333.rst`), whose partition scan budget (450 ps) and timing ECO were changed afterwards; the clean-checkout build of the present flow had not finished. Figures resting on the SRAM's typical-only view are estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| sign-off, partition | SIGNOFF PASS, with `--record` | SIGNOFF PASS, 28 checks passed | grade-first, 0e0ffa6 |
+| sign-off, top | SIGNOFF PASS, with `--record` | not met: SIGNOFF FAIL, 28 passed; slack -2.1 ps (`u_part3/scan_out[1]` to `scan_out[13]`), port skew 37.8 ps against 37.5 ps; with the changed timing ECO on the same routed top, `--only clocks,slack` passed (not a full run) | grade-first, 0e0ffa6; ECO of 2609c32 |
+| core clock, partition | 750 ps, setup at SS, hold at FF | setup +21.7 ps, hold +7.0 ps; shift setup +6,726.6 ps | grade-first, 0e0ffa6 |
+| core clock, top | 750 ps, setup at SS, hold at FF | setup -2.1 ps (views), hold +13.6 ps; after the changed ECO +10.4 ps at the final stage | grade-first, 0e0ffa6; 2609c32 |
+| flat timing | no violation at SS and FF in both modes | func setup +0.4 ps (SS), hold +7.0 ps (FF); shift setup +279.5 ps, hold +7.0 ps | grade-first (the check's commands on the first build), 0e0ffa6 |
+| insertion delay | at most 595 ps to every flop and SRAM clock pin | 142.4 to 453.1 ps over 21,962 clock pins | grade-first, 0e0ffa6 |
+| SLVT share | at most 35% of cells | partition 411 of 33,761 (1.2%), top 198 of 16,746 (1.2%) | grade-first (top with the changed ECO), 0e0ffa6 |
+| footprint | release 1.0's outline, pins, SRAM placement; die and bumps | 101.088 x 125.280 um (12,664 um2), pins and SRAMs placed by release 1.0's script; top die 56,239 um2 | grade-first, 0e0ffa6 |
+| utilization (design review, G1) | 54 to 58% at floorplan, 54 to 61% placed | 55.9% at placement, 58.5% routed | grade-first, 1f68289 and 0e0ffa6 |
+| clocks, partition | port-register skew at most 37.5 ps; clock slew at most 60 ps | 20.1 ps; 46.9 ps at TT; mean latency 258.6 ps at SS, one tree | grade-first, 0e0ffa6 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | 0.28% and 2.36%, estimates | grade-first, 0e0ffa6 |
+| power | 2.78 mW per SRAM (estimate) | partition 41.93 mW, top 176.6 mW at the workload, estimates | grade-first, 0e0ffa6 |
+| scan chains | every chain shifts at both levels | 4 partition chains of 1,224 bits shift on the final database | grade-first, 0e0ffa6 |
+| unknown outputs after reset | none | none in 460 samples on the synthesized netlists, gate level | `make check-x-g1333`, f9c5e18 |
+| bench, coverage | every run passes at 750 ps; 90% | 15 of 15 and 16 of 16; partition 100% and 100%, top 98.8% and 98.8% | grade-first sign-off runs, 0e0ffa6 |
+| mutants | 85%, 70% in control | partition 29 of 30, 20 of 20 in control (19 of 20 by the design's bench alone); top 29 of 30, 18 of 20 in control; survivors listed in `runs/g1333.rst` | grade-first sign-off runs, 0e0ffa6 |
+| throughput, latency | at least 5.33 events/ns, 12 cycles | 5.333 events/ns, 12 cycles | bench `test=workload` at `+period_ns=0.750` |
+| hand-off views, release 1.1 | views of both levels; `signoff run --release` at both | not built; not run | |
+
 ## Building
 
 The project needs the installed tools: Yosys (with `read_slang`), OpenROAD
@@ -170,6 +218,8 @@ machine's `signoff` command, which is the project's sign-off.
 | `make final-part`, `make views-part`, `make signoff-part` | the partition to GDS, its views for the top, and its sign-off run |
 | `make final-top`, `make views-top`, `make signoff-top` | the top to GDS, its views, and its sign-off run |
 | `make check-flat`, `check-insertion`, `check-scan`, `check-x`, `check-slvt`, `check-floorplan` | the project's own checks of what `signoff` does not measure |
+| `make g1333` | the 1.333 GHz grade from the patched sources: both levels to GDS at 750 ps, `signoff run` at each level, the grade's checks (`make checks-g1333`) and their damaged inputs, and the hand-off views (`make handoff-g1333`); `make release-g1333` runs the release bars at both grade levels |
+| `make budget-g1333` | release 1.0's routed partition timed at 750 ps, with threshold swaps in the session only (run budget-750) |
 
 Stages keep a database each under `build/` and rerun when the content of
 their inputs changes.
