@@ -845,3 +845,108 @@ are those of the frozen layout.
 
 The ECO's clock latency, power and scan chain lengths are measured on its own
 run (figures of the ECO run: see README).
+
+Speed grade 1.333 GHz
+---------------------
+
+Release 1.1 is the same function at a 750 ps core clock. It is built as
+``sfb_part_g1333`` and ``sfb_top_g1333`` from the frozen sources with the
+signature-match patch applied and synthesized whole, and it keeps the cell
+name ``sfb_part``, the partition's outline, pins and their order, its SRAM
+placement and its routing layers, and the top's outline, partition placement,
+ports and bumps, so the placement data of this document holds for it. Its
+views are built by ``make g1333`` and copied by ``make handoff-g1333`` to
+``build/handoff/sfb_part_g1333`` and ``build/handoff/sfb_top_g1333``, with
+the nine views of each level listed under Views. The match module's
+registers are ordinary sinks of the partition's one clock tree, and the
+partition's scan chains hold the module's flops as well.
+
+Port budgets at 750 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the partition's registers,
+as above. The scan pins take the top's 225 ps outside its scan ports plus the
+top's wire to the north partitions, 275 ps, so that a chain needs no top flop
+between a top port and a partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``ev_*``, ``rehash_request``
+     - func
+     - 225, 0
+     -
+   * - ``vd_*`` (``vd_ready`` among them), ``st_*``, ``rehash_busy``
+     - func
+     -
+     - 225, 0
+   * - ``rst_n``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - func
+     - 270, 0
+     -
+   * - ``cfg_rdata``
+     - func
+     -
+     - 270, 0
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 500, 0
+     - 500, 0
+   * - every port
+     - shift (10 ns)
+     - 3,000, 0
+     - 3,000, 0
+
+The top's own ports keep their external delays as absolute times: 330 ps on
+``ev_*`` and ``vd_*``, 1.0 ns on the AHB-Lite ports, and 30% of the period
+(225 ps) on the core scan ports. The crossings between ``hclk`` and ``clk``
+and the reset inputs are bounded to 750 ps.
+
+Clock latency, power and drop at 1.333 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the grade's first build (run grade-first in
+the grade's record), whose partition took its scan pins at 450 ps. The
+present flow's build had not been signed off. Power and drop rest on the
+SRAM's typical-only view at 2.78 mW each and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Limit or share
+   * - mean register clock latency at SS
+     - 258.6 ps from the ``clk`` pin
+     - 373.6 ps from the ``clk`` port
+     - 250 ps inside the partition, of the 595 ps cap
+   * - insertion delay, every flop and SRAM clock pin
+     - 
+     - 142.4 to 453.1 ps
+     - 595 ps
+   * - port-register skew at SS
+     - 20.1 ps
+     - 37.8 ps (before the ECO's skew swaps)
+     - 37.5 ps
+   * - clock-pin slew at TT
+     - 46.9 ps
+     - 35.0 ps
+     - 60 ps
+   * - power at the workload
+     - 41.93 mW (22.27 mW in the SRAMs)
+     - 176.6 mW
+     -
+   * - static IR drop
+     - 0.28%
+     - 2.36%
+     - 0.5% and 2.5%
+
+The partition's mean latency stands 8.6 ps over its 250 ps share, which the
+top's tree takes up: the whole insertion delay stays 142 ps inside the cap.
+Paths through an SRAM, the SRAM's clock pins and every power and drop figure
+rest on the typical-only view.

@@ -271,14 +271,19 @@ The flat and insertion figures are those of the signed runs, before the
 ECO's changes at the top. The SLVT count of the top is that of its database
 after the changed ECO.
 
+The layout pictures of this build, drawn from its GDS files by ``make
+pictures-g1333``, are ``runs/sfb_part_g1333_final.png`` and
+``runs/sfb_top_g1333_die.png`` (the top's from its first final stage, before
+the ECO's changes).
+
 Mutants of the grade's sign-off runs, each a listed miss, since the bench is
 locked at release 1.0's content in this job: at the partition, survivor 23,
 bit 5 of level 0 set 0's probability stuck at 1 in the gather's set select
 (``sfb_decide.sv`` line 93), and in control, by the design's bench alone, the
 swap request mutant that the partition bench catches; at the top, survivors 29
 (the hash relabelling, as on release 1.0's tops), 91 (bit 8 of the bucket
-depth stuck at 1 in the bucket's lowering, ``sfb_bucket.sv`` line 41, caught
-on release 1.0's ECO top at 833 ps) and 103 (the match read strobe, as on
+depth stuck at 1 in the bucket's lowering, ``sfb_bucket.sv`` line 41, not
+among the survivors of release 1.0's ECO top at 833 ps) and 103 (the match read strobe, as on
 release 1.0's ECO top).
 
 

@@ -178,7 +178,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 
 ### Speed grade 1.333 GHz, release 1.1 (`sfb_part_g1333`, `sfb_top_g1333`)
 
-Figures of the grade's first build (run grade-first in `runs/g1333.rst`), whose partition scan budget (450 ps) and timing ECO were changed afterwards; the clean-checkout build of the present flow had not finished. Figures resting on the SRAM's typical-only view are estimates.
+The grade's first build is drawn in `runs/sfb_part_g1333_final.png` and `runs/sfb_top_g1333_die.png`. Figures of the grade's first build (run grade-first in `runs/g1333.rst`), whose partition scan budget (450 ps) and timing ECO were changed afterwards; the clean-checkout build of the present flow had not finished. Figures resting on the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
