@@ -226,3 +226,21 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - not run
      - not run
      - 4,654 LVT and 947 SLVT swaps
+   * - grade-first (``g1333.rst``)
+     - sfb_part_g1333, sfb_top_g1333
+     - partition signed off; top routed, sign-off failed on slack and port skew
+     - +21.7 (partition), -2.1 (top, views; +0.4 flat)
+     - 0 (partition), -2.1 (top)
+     - +7.0, +13.6
+     - 0
+     - 0
+     - 12,664 and 56,239 (die)
+   * - grade-build (``g1333.rst``)
+     - sfb_part_g1333, sfb_top_g1333
+     - clean-checkout build, partition in detailed routing when recorded
+     - +14.8 at global route (partition)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 12,664 (die)
