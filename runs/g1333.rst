@@ -302,7 +302,24 @@ kept by their stamps. The clone was then advanced to commit 70e9839 (the top's
 thread count), and the partition's sign-off run and the top's stages were set
 to run side by side once the partition's views existed.
 
-The build had not finished when these records were written. Its partition
-stood at +20.1 ps after the clock tree and +14.8 ps at global route (403 SLVT
-cells), and the router's passes ended with 2 violations on one clock net,
-which its second pass was routing again.
+The partition's router ended its capped passes with 2 violations on one clock
+net, ``clknet_0__27621_``, and its second pass, which routed that net again,
+with 4 on the same net. Its final stage gave +26.5 ps of setup at SS and
++10.5 ps of hold at FF, 403 SLVT cells (1.2%), and a mean register clock
+latency of 257.0 ps at SS. The partition's sign-off run, beside the top's
+stages, failed on routing alone among the checks that had ended when these
+records were written; drc, ir, mutants, gatesim and record had not ended.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  routing      5 of 6 items passed
+           fail rules/Lef58CutSpacingTable/V4: 1 in .../routing/violations.txt: clknet_0__27621_ at 92.868 110.364 um
+
+The violation is a V4 cut beside an M5 wire of a clock-gate leaf net, where the
+first build's router had ended clean. It needs that net's wiring mended on
+the routed database, as a scripted stage, or a route that ends clean. The
+top's stages had started at 06:45 and had not reached routing.
