@@ -237,10 +237,10 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 12,664 and 56,239 (die)
    * - grade-build (``g1333.rst``)
      - sfb_part_g1333, sfb_top_g1333
-     - clean-checkout build, partition in detailed routing when recorded
-     - +14.8 at global route (partition)
+     - clean-checkout build; partition final, sign-off failing on routing; top before routing
+     - +26.5 (partition)
      - 0
-     - not run
+     - +10.5
      - 0
-     - not run
+     - 1 (V4 cut spacing, one clock net)
      - 12,664 (die)
