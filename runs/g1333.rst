@@ -307,8 +307,9 @@ net, ``clknet_0__27621_``, and its second pass, which routed that net again,
 with 4 on the same net. Its final stage gave +26.5 ps of setup at SS and
 +10.5 ps of hold at FF, 403 SLVT cells (1.2%), and a mean register clock
 latency of 257.0 ps at SS. The partition's sign-off run, beside the top's
-stages, failed on routing alone among the checks that had ended when these
-records were written; drc, ir, mutants, gatesim and record had not ended.
+stages, ended SIGNOFF FAIL with 27 checks passed, failing routing and DRC on
+the same spot. The record check passed 16 of 16 figures against the first
+build's, and IR, gatesim and mutants passed.
 
 .. code-block:: text
 
@@ -318,6 +319,10 @@ records were written; drc, ir, mutants, gatesim and record had not ended.
    PASS  equiv        6 of 6 items passed
    FAIL  routing      5 of 6 items passed
            fail rules/Lef58CutSpacingTable/V4: 1 in .../routing/violations.txt: clknet_0__27621_ at 92.868 110.364 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (92.87, 110.36) in sfb_part
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL sfb_part_g1333 (not signed off): 27 passed; failed: routing, drc
 
 The violation is a V4 cut beside an M5 wire of a clock-gate leaf net, where the
 first build's router had ended clean. It needs that net's wiring mended on

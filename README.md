@@ -80,7 +80,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   release-build; their netlists, LEF, SDC and Liberty views equal the signed
   working build's byte for byte.
 
-**Release 1.1, the 1.333 GHz speed grade, is not signed off and not made.** Its partition passed sign-off in the grade's first build (run grade-first, flow files of commit 0e0ffa6); the flow has changed since (scan pins at 500 ps, router passes capped, the timing ECO's skew and setup swaps), and the clean-checkout build of the present flow (run grade-build, a fresh clone advanced to commit 70e9839) had not finished when this was written: its partition met slack (+26.5 ps setup, +10.5 ps hold) and clocks but failed routing on one V4 cut-spacing violation of a clock net, and its top had not reached routing. The top has not passed sign-off.
+**Release 1.1, the 1.333 GHz speed grade, is not signed off and not made.** Its partition passed sign-off in the grade's first build (run grade-first, flow files of commit 0e0ffa6); the flow has changed since (scan pins at 500 ps, router passes capped, the timing ECO's skew and setup swaps), and the clean-checkout build of the present flow (run grade-build, a fresh clone advanced to commit 70e9839) had not finished when this was written: its partition's sign-off run passed 27 checks, slack (+26.5 ps setup, +10.5 ps hold), clocks and the record of the first build's figures among them, but failed routing and DRC on one V4 cut-spacing violation of a clock net, and its top had not reached routing. The top has not passed sign-off.
 
 - The grade's first partition (`sfb_part_g1333`, 750 ps) ended SIGNOFF PASS
   with `--record`, 28 checks passed: setup +21.7 ps at SS, hold +7.0 ps at
@@ -101,7 +101,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
 - Release 1.0 is unchanged: rebuilt and made again after the grade's
   commits, it ran no stage (`runs/g1333.rst`).
 
-`signoff/pending` holds two rows, for the grade's top and for the routing of the grade's partition. Release 1.0's levels have no open item. The listed misses and known weaknesses stand in the tables below, in `runs/closure.rst` and in `runs/g1333.rst`.
+`signoff/pending` holds three rows, for the grade's top and for the routing and DRC of the grade's partition. Release 1.0's levels have no open item. The listed misses and known weaknesses stand in the tables below, in `runs/closure.rst` and in `runs/g1333.rst`.
 
 ## Targets and results
 
@@ -183,7 +183,7 @@ The grade's first build is drawn in `runs/sfb_part_g1333_final.png` and `runs/sf
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS, with `--record` | SIGNOFF PASS, 28 checks passed | grade-first, 0e0ffa6 |
-| sign-off, partition, clean checkout | SIGNOFF PASS | not met: routing fails (1 V4 cut-spacing violation on `clknet_0__27621_`); slack, clocks, LVS and equivalence pass; the run had not ended | grade-build, 70e9839 |
+| sign-off, partition, clean checkout | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 passed; routing and DRC fail on 1 V4 cut-spacing violation on `clknet_0__27621_`; slack, clocks, LVS, equivalence, IR, mutants and record (16 of 16 against the first build) pass | grade-build, 70e9839 |
 | sign-off, top | SIGNOFF PASS, with `--record` | not met: SIGNOFF FAIL, 28 passed; slack -2.1 ps (`u_part3/scan_out[1]` to `scan_out[13]`), port skew 37.8 ps against 37.5 ps; with the changed timing ECO on the same routed top, `--only clocks,slack` passed (not a full run) | grade-first, 0e0ffa6; ECO of 2609c32 |
 | core clock, partition | 750 ps, setup at SS, hold at FF | setup +21.7 ps, hold +7.0 ps; shift setup +6,726.6 ps | grade-first, 0e0ffa6 |
 | core clock, top | 750 ps, setup at SS, hold at FF | setup -2.1 ps (views), hold +13.6 ps; after the changed ECO +10.4 ps at the final stage | grade-first, 0e0ffa6; 2609c32 |
