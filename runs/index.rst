@@ -237,7 +237,7 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 12,664 and 56,239 (die)
    * - grade-build (``g1333.rst``)
      - sfb_part_g1333, sfb_top_g1333
-     - clean-checkout build; partition final, sign-off failing on routing; top before routing
+     - clean-checkout build; partition final, sign-off failing on routing and DRC; top before routing
      - +26.5 (partition)
      - 0
      - +10.5
