@@ -623,7 +623,9 @@ is 0.240 um deep, 0.024 um wide on M5 and 0.018 um wide on M3. Each port
 group g carries its 72 event and verdict pins (``ev_valid[g]``,
 ``ev_dequeue[g]``, ``ev_ecn[g]``, ``ev_generation[g]``, its 64 bits of
 ``ev_signature``, ``vd_valid[g]``, ``vd_mark[g]``, ``vd_drop[g]`` and
-``vd_generation[g]``). Positions are from the top floorplan at L = 4.
+``vd_generation[g]``). Every enqueue event is followed by one dequeue event for
+its packet, also when the packet was dropped. Positions are from the top
+floorplan at L = 4.
 
 .. list-table::
    :header-rows: 1

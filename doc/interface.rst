@@ -3,8 +3,9 @@ Interface and behaviour
 
 This document specifies what is seen at the ports and registers of ``sfb_top``
 and of its partition ``sfb_part``. The reference model and the testbench are
-written from it. Cycle numbers count rising edges of ``clk`` unless stated.
-``L`` is the number of hash levels (the RTL parameter ``LEVELS``).
+written from it. Cycle numbers count rising edges of ``clk`` unless stated, and
+cycle n begins at rising edge n. ``L`` is the number of hash levels (the RTL
+parameter ``LEVELS``).
 
 Top-level ports
 ---------------
@@ -276,6 +277,9 @@ Dequeue:
 * if q was 1, ``p' = max(p - P_DECREMENT, 0)``; otherwise p is unchanged;
 * f is unchanged.
 
+Every enqueue event is followed by one dequeue event for its packet, also when
+the packet was dropped.
+
 ``now`` is the partition's 4-bit time base when the event was hashed. Because
 the stamp wraps, a bin left alone for a multiple of 16 ticks can see its next
 raise delayed by up to ``FREEZE_TICKS`` ticks.
@@ -305,13 +309,13 @@ The draw generator is a 32-bit Galois register ``D``. Each step is
 of v to DRAW_SEED loads ``D = {v, ~v}``, and a reset loads it as for v = 16'hACE1.
 
 The token bucket holds ``tokens``, at most BUCKET_DEPTH. A counter adds one
-token in every (BUCKET_INTERVAL + 1)th cycle. In each cycle
+token at the end of every (BUCKET_INTERVAL + 1)th ready cycle. In each cycle
 ``tokens = min(tokens - take + add, BUCKET_DEPTH)``, where ``take`` is 1 when a
 penalty-box event takes a token in that cycle. A reset sets ``tokens`` to the
 reset value of BUCKET_DEPTH (16) and the counter to zero.
 
-The time base ``now`` is a 4-bit counter that advances in every
-(TICK_CYCLES + 1)th cycle. A reset clears it and its cycle counter.
+The time base ``now`` is a 4-bit counter that advances at the end of
+every (TICK_CYCLES + 1)th ready cycle. A reset clears it and its cycle counter.
 
 The draw register, the bucket and the time base step only in cycles in which
 the partition is ready (see below), so their state when events are first
@@ -525,22 +529,23 @@ other size gets a two-cycle ERROR response and has no effect. So does any
 transfer while the fabric side sees the core domain in reset. HREADYOUT is low
 while a transfer is pending. An address phase is sampled when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high, so NONSEQ and SEQ both start a
-transfer, and ``ahb_haddr[1:0]`` is ignored. HRDATA is zero except in the cycle
-that completes a read. A transfer to an address that
-holds no register reads as zero, ignores a write and gets OKAY.
+transfer, and ``ahb_haddr[1:0]`` is ignored. HRDATA carries the read data in
+the cycle that completes a read, is not defined in the cycle that completes a
+write, and is zero in every other cycle. A transfer to an address that holds no
+register reads as zero, ignores a write and gets OKAY.
 
 While ``hresetn`` is low, HREADYOUT is high and HRESP is OKAY. An address phase
-sampled on the first or second rising edge of ``hclk`` after ``hresetn``
-rises is ignored: it gets OKAY, a read returns zero and a write has no effect.
-From the third edge on, transfers are performed.
+sampled on the first or second rising edge of ``hclk`` after ``hresetn`` rises
+is ignored, whatever the state of the core: it gets OKAY, a read returns zero
+and a write has no effect. From the third edge on, transfers are performed.
 
-After ``rst_n`` rises, the fabric side sees the core leave reset two ``clk``
-periods plus two to three ``hclk`` periods later (at most 8 ns). An address
-phase in that window gets either ERROR with no effect or OKAY with its effect.
-Earlier ones get ERROR, later ones OKAY. A transfer that is pending when
-``rst_n`` falls ends with OKAY, if the core performed it first, or with ERROR.
-If ``hresetn`` falls while a transfer is pending, that transfer may or may not
-be performed.
+After ``rst_n`` rises, the fabric side sees the core leave reset one to two
+``clk`` periods plus two to three ``hclk`` periods later (at most 8 ns). An
+address phase in that window gets either ERROR with no effect or OKAY with its
+effect. Earlier ones get ERROR, later ones OKAY. A transfer that is pending
+when ``rst_n`` falls ends with OKAY, if the core performed it first, or with
+ERROR. If ``hresetn`` falls while a transfer is pending, that transfer may or
+may not be performed.
 
 A register write lands in the core domain in one ``clk`` cycle between the
 address phase and the rising edge at which HREADYOUT returns high. Which cycle
@@ -587,9 +592,14 @@ Top registers
 The rehash timer counts ``clk`` cycles while CONTROL bit 0 is set and
 ``vd_ready`` is high. When the count reaches REHASH_CYCLES - 1 it requests a
 swap in every partition and starts again from zero, so REHASH_CYCLES = 1
-requests one in every cycle and 0 one in every 2^32 cycles. Clearing the enable
-clears the count. CONTROL bits 31:1 and the STATUS bits not listed read as
-zero.
+requests one in every cycle and 0 one in every 2^32 cycles. If the count is at
+REHASH_CYCLES - 1 in cycle x, an idle partition's swap takes effect at the end
+of cycle x+3, so events accepted at the top in cycle x or earlier carry the old
+tags and generation, and STAT[g][7] counts the swap at the end of cycle x+5.
+Clearing the enable clears the count. A count that has passed REHASH_CYCLES - 1
+when the register is lowered runs on to the 32-bit wrap before the next
+request, so the enable is cleared before REHASH_CYCLES is lowered. CONTROL bits
+31:1 and the STATUS bits not listed read as zero.
 
 Statistics counters are 32 bits and wrap. Each counts the verdicts presented
 at the ports, in the cycle of the verdict. A write that lands in the same cycle
@@ -655,12 +665,12 @@ Partition g's registers are at 0x1000 + 0x400g + 4r, for register r from 0 to
      - TICK_CYCLES
      - RW
      - 0x00FF
-     - the time base advances every TICK_CYCLES + 1 cycles
+     - the time base advances every TICK_CYCLES + 1 ready cycles
    * - 0x05
      - BUCKET_INTERVAL
      - RW
      - 0x003F
-     - a token is added every BUCKET_INTERVAL + 1 cycles
+     - a token is added every BUCKET_INTERVAL + 1 ready cycles
    * - 0x06
      - BUCKET_DEPTH
      - RW
@@ -699,12 +709,12 @@ Partition g's registers are at 0x1000 + 0x400g + 4r, for register r from 0 to
      - bits 16k+15 to 16k of the signature of match entry n (n = 0 to 7,
        k = 0 to 3)
 
-THRESHOLD keeps 11 bits, FREEZE_TICKS 4 bits and MATCH_ENABLE 8 bits, and
-their other bits read as zero. The time base and bucket counters restart when their count reaches or
-passes the limit, so lowering TICK_CYCLES or BUCKET_INTERVAL takes effect at
-once. The scrub-walking flag is high from the cycle after a swap until the
-cycle in which the 128th scrub operation enters P2. Other addresses read as
-zero and ignore writes.
+THRESHOLD keeps 11 bits, FREEZE_TICKS 4 bits and MATCH_ENABLE 8 bits, and their
+other bits read as zero. The time base and bucket counters restart when their
+count reaches or passes the limit, so lowering TICK_CYCLES or BUCKET_INTERVAL
+takes effect at once. The scrub-walking flag is high from the cycle after a
+swap through the 128th cycle after it in which P1 holds no accepted event.
+Other addresses read as zero and ignore writes.
 
 Partition ports
 ---------------
@@ -910,10 +920,10 @@ Reset length
    * - synchronizers and handshake, four periods of each clock
      - 11.3 ns
      - 11.0 ns
-   * - fabric side sees the core leave reset, two ``clk`` and two to three
-       ``hclk`` periods after ``rst_n`` rises
-     - 5.7 to 7.7 ns
-     - 5.5 to 7.5 ns
+   * - fabric side sees the core leave reset, one to two ``clk`` and two to
+       three ``hclk`` periods after ``rst_n`` rises
+     - 4.8 to 7.7 ns
+     - 4.75 to 7.5 ns
 
 Note that 24 ``clk`` periods last only 18 ns at 750 ps, so a reset generator
 that counts ``clk`` cycles must count at least 27. The bound of 8 ns given in
