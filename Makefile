@@ -202,8 +202,8 @@ SIGNOFF_FIRST_STEPS := final-part views-part $(SRAM_POWER_VIEW)
 SIGNOFF_FROZEN_STEPS := signoff-part signoff-top check-floorplan check-scan check-x check-slvt check-insertion \
   check-flat test-checks
 SIGNOFF_ECO_STEPS := final-part-eco views-part-eco signoff-part-eco
-SIGNOFF_LATE_STEPS := signoff-top-eco check-scan-part-eco check-scan-eco check-slvt-eco check-insertion-eco \
-  check-flat-eco handoff release
+SIGNOFF_LATE_STEPS := signoff-top-eco check-scan-part-eco check-scan-eco check-x-eco check-slvt-eco \
+  check-insertion-eco check-flat-eco test-checks-eco handoff release
 SIGNOFF_LANE_JOBS ?= 7
 SIGNOFF_FAILED := build/signoff_failed.txt
 

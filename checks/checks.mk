@@ -5,7 +5,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 .PHONY: check-floorplan check-scan check-x check-slvt check-insertion check-flat test-checks check-flat-eco \
-  check-insertion-eco check-slvt-eco check-scan-eco
+  check-insertion-eco check-slvt-eco check-scan-eco check-x-eco test-checks-eco
 
 # $(call floorplan_levels,levels,top database): each level's placed database against its
 # targets, and a note when the top's does not exist yet
@@ -145,3 +145,20 @@ test-checks: $(PART)/place.odb $(CHECKS)/placed/sfb_part/layout/final.v
 	$(call expect_failure,flat_uncertain_clock,negative setup,\
 	  env SIGNOFF_DIR=$(CHECKS)/placed FLAT_TOP=sfb_part MODE=func CORNER=slow CHECK_CASE=tests/cases/flat_uncertain_clock.tcl \
 	  $(CHECK_STA) checks/flat_timing.tcl)
+
+# The released design at gate level: the ECO top's routed netlist with the ECO partition's,
+# whose match logic holds registers without a reset. A behavioural run would let an unknown
+# select take one branch of an if or case; the cell models pass the unknown on.
+X_ECO := python3 checks/x_after_reset.py --design designs/sfb_top_eco.json \
+  --netlist build/sfb_top_eco/final.v --netlist build/sfb_part_eco/final.v
+
+check-x-eco: build/sfb_part_eco/final.odb build/sfb_top_eco/final.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call run,$(CHECKS)/logs/x_after_reset_eco.log,$(X_ECO) --work $(CHECKS)/x_after_reset_eco)
+	@grep "^x_after_reset:" $(CHECKS)/logs/x_after_reset_eco.log
+
+# the same gate-level run with the reset never applied must fail
+test-checks-eco: build/sfb_part_eco/final.odb build/sfb_top_eco/final.odb
+	@mkdir -p $(CHECKS)/logs
+	$(call expect_failure,x_reset_never_applied_eco,unknown after reset,\
+	  $(X_ECO) --case tests/cases/x_reset_never_applied.args --work $(CHECKS)/x_reset_never_applied_eco)
