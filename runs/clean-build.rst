@@ -224,3 +224,71 @@ power) failing, 29 passed. It was then run again alone from 18:34:
    PASS  record       17 of 17 items passed
    SIGNOFF PASS sfb_top_eco: 31 passed; not applicable: lock, antenna, faults
 
+
+
+Run x-eco: the released design at gate level after reset
+--------------------------------------------------------
+
+Until commit 0d08605 the four-state check after reset (``make check-x``)
+simulated only the frozen RTL: ``checks/x_after_reset.py`` without
+``--netlist`` reads the files of ``design.json``, which hold no
+``sfb_match``, and ``make signoff`` ran it in the frozen lane alone. The
+released partition adds the match logic (643 flops in the layout ECO), some
+of whose registers have no reset (``p1_signature``, ``access_write``,
+``access_addr`` and ``access_data`` of the patched ``sfb_match``). Commit
+0d08605 adds ``make check-x-eco``, the same script on the ECO top's routed
+netlist with the ECO partition's, simulated by Icarus with the kit's cell
+models, and ``make test-checks-eco``, the same run with the reset never
+applied, which must fail. Both are steps of the ECO lane of
+``make signoff``.
+
+The check's bench (``checks/x_after_reset_tb.sv``) holds both resets low for
+20 ns and releases them together. It then samples ``vd_valid``, ``vd_ready``,
+``vd_mark`` and ``vd_drop`` on every falling edge of ``clk``, and HREADYOUT
+and HRESP on every falling edge of ``hclk``, while it waits for ``vd_ready``,
+sends 16 cycles of events on all four groups, writes CONTROL and reads two
+registers. The match entries stay at their reset state (MATCH_ENABLE zero),
+so a pass shows that the match logic's unreset registers reach no sampled
+output through the disabled compare; the run loads no match entry, and
+HRDATA is not sampled.
+
+The same script was first run at gate level on the synthesized netlists, the
+frozen top's ``build/sfb_top/synth.v`` (synthesized before the partition's
+views existed) with the patched partition's ``build/sfb_part_eco/synth.v``,
+at commit 0d08605 (1 min 9 s):
+
+.. code-block:: text
+
+   x_after_reset: gate level, build/sfb_top/synth.v build/sfb_part_eco/synth.v at clk 0.833 ns, hclk 2.0 ns
+   x_after_reset: 327 core and 137 fabric samples after release, 0 unknown, 64 verdicts, vd_ready 1
+   x_after_reset: no control output unknown in 464 samples
+
+and with ``tests/cases/x_reset_never_applied.args``:
+
+.. code-block:: text
+
+   x_after_reset: 1987 core and 828 fabric samples after release, 2815 unknown, 0 verdicts, vd_ready x
+   x_after_reset: 2815 samples of control outputs are unknown after reset
+
+These are not the released netlists. For the routed ones, the four layouts
+were built again on a new machine, in the working tree with an empty build
+folder and the flow files of commit c87febe (unchanged in 0d08605):
+``make final-part views-part`` from 15:17 to 16:11, then ``make final-top``
+at four threads (16:11 to 18:40) beside ``make final-part-eco views-part-eco``
+at eight. The rebuilt frozen layouts count the cells of the signed ones
+(``checks/slvt_share.tcl``):
+
+.. code-block:: text
+
+   slvt: 0 of 31328 cells (0.0%), 0.0% of their area, in build/sfb_part/final.odb
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
+
+The ECO partition's stages ran far slower than in run release-build, where
+the whole ECO lane took 2 h 47 min: here its layout stage alone took from
+16:11 to about 17:50, and its reroute stage three detailed routes, to about
+20:35. At 20:40 the fix-up stage was running, with the clock, final and view
+stages and the top over the ECO partition still to come, and work stopped
+there.
+So ``make check-x-eco`` and ``make test-checks-eco`` have not run on the
+routed netlists yet, and the released design's result at gate level is open.
+The frozen lane's ``make check-x`` remains a simulation of the frozen RTL.

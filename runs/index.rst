@@ -244,3 +244,12 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 0
      - 1 (V4 cut spacing, one clock net)
      - 12,664 (die)
+   * - x-eco (``clean-build.rst``)
+     - sfb_part, sfb_top, sfb_part_eco, sfb_top_eco
+     - four-state check after reset at gate level: a trial on the synthesized netlists passed; the rebuild of the routed layouts for it had reached the ECO partition's fix-up stage when work stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - frozen layouts with the signed cell counts
