@@ -272,23 +272,55 @@ and with ``tests/cases/x_reset_never_applied.args``:
 
 These are not the released netlists. For the routed ones, the four layouts
 were built again on a new machine, in the working tree with an empty build
-folder and the flow files of commit c87febe (unchanged in 0d08605):
-``make final-part views-part`` from 15:17 to 16:11, then ``make final-top``
-at four threads (16:11 to 18:40) beside ``make final-part-eco views-part-eco``
-at eight. The rebuilt frozen layouts count the cells of the signed ones
-(``checks/slvt_share.tcl``):
+folder and the flow files of commit c87febe (unchanged since): ``make
+final-part views-part`` from 15:17 to 16:11, then ``make final-top`` at four
+threads (16:11 to 18:40) beside ``make final-part-eco views-part-eco`` at
+eight. The ECO partition's stages ran far slower than in run release-build,
+where the whole ECO lane took 2 h 47 min: its layout stage took from 16:11
+to 17:44 and its reroute stage, with three detailed routes, to 20:36. Work
+stopped in the fix-up stage and went on from the saved databases, at commit
+a457384, with ``make final-part-eco views-part-eco final-top-eco``: fix-up
+from 21:12 to 22:09 (its detailed route ended with 0 violations), the clock
+stage to 23:03 (0 violations), the final stage, GDS and the three timing
+views to 23:08, and the top over the ECO partition with its GDS to 23:10.
+The final stage's report gives setup +12.1 ps at SS, the figure of the
+signed sign-off run. The rebuilt layouts count the cells of the signed ones
+(``checks/slvt_share.tcl``, ``make check-slvt-eco`` for the last two):
 
 .. code-block:: text
 
    slvt: 0 of 31328 cells (0.0%), 0.0% of their area, in build/sfb_part/final.odb
    slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top/final.odb
+   slvt: 0 of 34847 cells (0.0%), 0.0% of their area, in build/sfb_part_eco/final.odb
+   slvt: 0 of 16555 cells (0.0%), 0.0% of their area, in build/sfb_top_eco/final.odb
 
-The ECO partition's stages ran far slower than in run release-build, where
-the whole ECO lane took 2 h 47 min: here its layout stage alone took from
-16:11 to about 17:50, and its reroute stage three detailed routes, to about
-20:35. At 20:40 the fix-up stage was running, with the clock, final and view
-stages and the top over the ECO partition still to come, and work stopped
-there.
-So ``make check-x-eco`` and ``make test-checks-eco`` have not run on the
-routed netlists yet, and the released design's result at gate level is open.
+``make check-x-eco`` on the routed netlists of both ECO levels, the released
+design (23:33, 1 min 23 s):
+
+.. code-block:: text
+
+   x_after_reset: gate level, build/sfb_top_eco/final.v build/sfb_part_eco/final.v at clk 0.833 ns, hclk 2.0 ns
+   x_after_reset: 327 core and 137 fabric samples after release, 0 unknown, 64 verdicts, vd_ready 1
+   x_after_reset: no control output unknown in 464 samples
+
+and ``make test-checks-eco``, the same with the reset never applied:
+
+.. code-block:: text
+
+   x_reset_never_applied_eco: failed as expected, x_after_reset: 2815 samples of control outputs are unknown after reset
+
+So no control output of the released design is unknown after reset in this
+run, at gate level. What it does not show: the match entries stay at reset,
+so no enabled compare of a loaded entry runs, and HRDATA is not sampled.
 The frozen lane's ``make check-x`` remains a simulation of the frozen RTL.
+
+``make check-flat-eco`` and ``check-insertion-eco`` were not run on the
+rebuilt layouts: they read the sign-off runs' folders
+(``build/signoff/sfb_top_eco``), and no sign-off run was made on this
+machine; run alone, each stops with an error on the missing
+``build/signoff/sfb_top_eco/layout/final.v``. A first attempt ran both at
+once (``make -j2``): there the insertion check stopped earlier, on a Liberty
+file of ``build/checks/liberty`` that it read while the flat check was
+writing it, since every run of either check writes that copy. ``make
+signoff`` runs the two one after the other, so its results are not touched,
+but the two checks must not run side by side.

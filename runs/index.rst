@@ -246,10 +246,10 @@ Placement runs use ideal clocks and estimated wire parasitics.
      - 12,664 (die)
    * - x-eco (``clean-build.rst``)
      - sfb_part, sfb_top, sfb_part_eco, sfb_top_eco
-     - four-state check after reset at gate level: a trial on the synthesized netlists passed; the rebuild of the routed layouts for it had reached the ECO partition's fix-up stage when work stopped
+     - four-state check after reset at gate level on the rebuilt routed netlists of both ECO levels: no control output unknown in 464 samples; 2,815 unknown with the reset never applied
+     - +12.1 (ECO partition, final stage)
+     - 0
      - not read
      - not read
-     - not read
-     - not read
-     - not read
-     - frozen layouts with the signed cell counts
+     - 0 (router, ECO partition's fix-up and clock stages)
+     - all four layouts with the signed cell counts

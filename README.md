@@ -76,11 +76,13 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
   424.6 ps against 595 ps (`make check-flat-eco`, `make check-insertion-eco`).
   The scan chains shift at both levels and no cell is SLVT. One mutant of
   the new logic survives at the top (a listed miss, see the table below).
-  The four-state check after reset at gate level on the released netlists
-  (`make check-x-eco`, a step of `make signoff`'s ECO lane since commit
-  0d08605) has not run on the routed netlists yet; on the synthesized ones
-  it found no control output unknown (run x-eco in `runs/clean-build.rst`).
-  `make check-x` in the frozen lane simulates the frozen RTL.
+  The four-state check after reset at gate level on the routed netlists of
+  both ECO levels (`make check-x-eco`, a step of `make signoff`'s ECO lane)
+  found no control output unknown in 464 samples, and it fails as it must
+  with the reset never applied (`make test-checks-eco`, 2,815 unknown; run
+  x-eco in `runs/clean-build.rst`, commit a457384). Its bench leaves the
+  match entries at reset and does not sample HRDATA. `make check-x` in the
+  frozen lane simulates the frozen RTL.
 - `make handoff` filled its four folders from the clean checkout of run
   release-build; their netlists, LEF, SDC and Liberty views equal the signed
   working build's byte for byte.
@@ -106,7 +108,7 @@ The partition alone, from its signed GDS, is in `runs/sfb_part_final.png`; the s
 - Release 1.0 is unchanged: rebuilt and made again after the grade's
   commits, it ran no stage (`runs/g1333.rst`).
 
-`signoff/pending` holds three rows, for the grade's top and for the routing and DRC of the grade's partition. Release 1.0's levels have no open sign-off item; the project's four-state check after reset has not yet run at gate level on the released netlists (`make check-x-eco`). The listed misses and known weaknesses stand in the tables below, in `runs/closure.rst` and in `runs/g1333.rst`.
+`signoff/pending` holds three rows, for the grade's top and for the routing and DRC of the grade's partition. Release 1.0's levels have no open sign-off item. The listed misses and known weaknesses stand in the tables below, in `runs/closure.rst` and in `runs/g1333.rst`.
 
 ## Targets and results
 
@@ -172,7 +174,7 @@ an SRAM, SRAM power, total power and drop) is an estimate.
 | IR drop, power of the ECO partition | 0.5% per rail; 2.5 mW per SRAM (estimate) | 0.38% (VSS), 0.24% (VDD), estimates; 38.78 mW at the workload, 20.05 mW in the SRAMs, estimates | eco-clocks sign-off run, 0fa639a |
 | scan chains of the ECO | every chain shifts | 4 partition chains of 1,230 or 1,231 flops shift 1,231 bits (`make check-scan-part-eco`); 20 top chains shift 1,231 bits each (`make check-scan-eco`) | eco-clocks, 0fa639a |
 | SLVT share of the ECO | at most 35% | 0 of 34,847 cells (partition), 0 of 16,555 (top) | eco-clocks (`make check-slvt-eco`), 0fa639a |
-| unknown outputs after reset | no control output unknown after reset, four-state simulation (Icarus) | not yet run on the routed netlists: their rebuild on a new machine had reached the ECO partition's fix-up stage when work stopped. A trial of the same gate-level run on the synthesized netlists (frozen top, patched partition) found none unknown in 464 samples, and 2,815 unknown with the reset never applied, so the check fails on that damaged input | x-eco (`runs/clean-build.rst`), trial at 0d08605 |
+| unknown outputs after reset | no control output unknown after reset, four-state simulation (Icarus) | none in 464 samples (327 core, 137 fabric) at gate level on the routed netlists of the ECO top and partition, with the match entries at reset and HRDATA not sampled; 2,815 unknown with the reset never applied, so the check fails on that damaged input | x-eco (`make check-x-eco`, `make test-checks-eco`), a457384 |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | eco-clocks sign-off run, 0fa639a |
 | top reassembled over the ECO partition | outline, pins, placement and wires of the frozen top kept | frozen table 24 of 24 (netlist, clock tree, placement, pins, pin order, outline, M1 to M5 wires) | eco-clocks sign-off run of the top, 0fa639a |
 | flat timing of the ECO | no violation at SS and FF in both modes | no violation: func setup +12.1 ps (SS), hold +8.8 ps (FF); shift setup +344.8 ps, hold +8.8 ps | eco-clocks (`make check-flat-eco`), 0fa639a |
